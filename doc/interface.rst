@@ -1,0 +1,290 @@
+=======================
+Arundo-RNP interface
+=======================
+
+This document gives everything that is seen at the ports of ``arundo``:
+signals, packet formats, configuration registers and the outcome wherever two
+requests can meet. Behaviour behind the ports is in *Arundo-RNP
+specification*.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - function
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - west
+     - core clock, 120 MHz
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - west
+     - core reset, active low
+   * - ``clk_link``
+     - in
+     - 1
+     -
+     - east
+     - link clock, 62.5 MHz, asynchronous to ``clk_core``
+   * - ``rst_link_n``
+     - in
+     - 1
+     - async
+     - east
+     - link reset, active low
+   * - ``s_pix_tdata``
+     - in
+     - 24
+     - clk_core
+     - west
+     - two pixels: bits 11:0 at even x, bits 23:12 at x+1
+   * - ``s_pix_tvalid``
+     - in
+     - 1
+     - clk_core
+     - west
+     -
+   * - ``s_pix_tready``
+     - out
+     - 1
+     - clk_core
+     - west
+     - registered; high except in reset and the post-reset sweep
+   * - ``s_pix_tuser``
+     - in
+     - 1
+     - clk_core
+     - west
+     - start of frame, on the first beat
+   * - ``s_pix_tlast``
+     - in
+     - 1
+     - clk_core
+     - west
+     - end of line, on beat 511 of each line
+   * - ``s_cfg_tdata``
+     - in
+     - 32
+     - clk_link
+     - east
+     - configuration words
+   * - ``s_cfg_tvalid``, ``s_cfg_tlast``
+     - in
+     - 1
+     - clk_link
+     - east
+     -
+   * - ``s_cfg_tready``
+     - out
+     - 1
+     - clk_link
+     - east
+     - registered
+   * - ``m_res_tdata``
+     - out
+     - 32
+     - clk_link
+     - east
+     - result words, registered
+   * - ``m_res_tvalid``, ``m_res_tlast``
+     - out
+     - 1
+     - clk_link
+     - east
+     - registered
+   * - ``m_res_tready``
+     - in
+     - 1
+     - clk_link
+     - east
+     -
+   * - ``scan_en``
+     - in
+     - 1
+     - test
+     - south
+     - scan shift enable; also opens every clock gate
+   * - ``scan_mode``
+     - in
+     - 1
+     - test
+     - south
+     - test mode: resets from the ports, SRAMs disabled
+   * - ``scan_in``
+     - in
+     - 8
+     - test
+     - south
+     - chains 0 to 6 on ``clk_core``, chain 7 on ``clk_link``
+   * - ``scan_out``
+     - out
+     - 8
+     - test
+     - south
+     - chain outputs
+
+Both streams follow AXI4-Stream: a word moves when ``tvalid`` and ``tready``
+are both high at a rising clock edge, and an offered word and its
+``tvalid`` stay unchanged until it moves.
+
+Pixel stream
+============
+
+A frame is 1024 lines of 512 beats. Pixel ``(x, y)`` is unsigned 12-bit,
+``x`` counting from 0 at the left of a line and ``y`` from 0 at the first
+line. Beat ``c`` of line ``y`` carries ``(2c, y)`` in bits 11:0 and
+``(2c+1, y)`` in bits 23:12. ``s_pix_tuser`` marks beat 0 of line 0 and
+``s_pix_tlast`` marks beat 511 of every line. Beats may come with any gaps.
+
+Configuration packets
+=====================
+
+A configuration packet is a header word and its payload, the last payload
+word carrying ``s_cfg_tlast``.
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:24
+     - type
+   * - 23:16
+     - reserved, ignored
+   * - 15:0
+     - payload length in words
+
+.. list-table:: Packet types
+   :header-rows: 1
+
+   * - type
+     - name
+     - length
+     - payload
+   * - 0x01
+     - CAMERA
+     - 4
+     - inverse camera matrix, see *Fit engine* in the specification
+   * - 0x02
+     - BODY
+     - 12
+     - inverse semi-axes (3 words), then the attitude matrix row by row (9 words)
+   * - 0x03
+     - POSITION
+     - 3
+     - starting position of the body in the camera frame
+   * - 0x04
+     - SUN
+     - 2
+     - word 0: ``dx`` (31:16) and ``dy`` (15:0), signed Q1.14; word 1: scan gain ``g`` (15:0), unsigned Q1.15
+   * - 0x05
+     - THRESHOLDS
+     - 4
+     - word 0: edge threshold (15:0, signed); word 1: star threshold (11:0) and background threshold (27:16);
+       word 2: pass limit (3:0); word 3: convergence threshold
+   * - 0x06
+     - BOUNDS
+     - 2
+     - robust-weighting bounds of revision B; revision A checks the length and discards it
+   * - other
+     -
+     - any
+     - discarded
+
+``(dx, dy)`` is the unit vector along which sunlight crosses the image, in
+pixel axes (x to the right, y down). The host gives the scan gain as
+``g = round(2^29 / (|dx| + |dy|))``, with ``dx`` and ``dy`` in Q1.14 integer
+units. Formats of the CAMERA, BODY and POSITION words and of the convergence
+threshold are given in *Fit engine* in the specification.
+
+Reset values: every staged and active word is zero, except SUN word 0 =
+0x4000_0000 (light along +x), SUN word 1 = 0x0000_8000 and THRESHOLDS
+word 2 = 8.
+
+Staging and activation
+----------------------
+
+The payload is collected in a holding buffer. When ``s_cfg_tlast`` comes
+with exactly the header's number of payload words, the payload is copied
+into the staging registers of its type. A packet that ends early, or runs
+past its length without ``s_cfg_tlast``, is discarded up to and including
+its ``s_cfg_tlast`` and leaves staging as it was. Staged values become
+active at the first beat of the next accepted frame, all types together.
+
+Outcomes where requests meet:
+
+* A second complete packet of a type already staged replaces the staged
+  values; only the last one before a start of frame is applied.
+* A packet that completes in the same cycle as a frame's first beat is
+  applied at the following accepted frame.
+* A packet cut by ``rst_link_n`` is discarded.
+* After ``rst_core_n`` the staged and active registers hold their reset
+  values. If the reset cut a packet at the port, the words of that packet
+  up to and including its ``s_cfg_tlast`` are dropped; a packet that had not
+  begun is received normally. A packet that had been fully accepted at the
+  port before the reset but not yet staged is lost with the rest of the
+  configuration.
+
+Result packets
+==============
+
+One result packet follows each processed frame, after its fit or sweep.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits
+     - field
+   * - 0
+     - 31:24, 15:0
+     - 0x52, payload length ``13 + 2n``
+   * - 1
+     - 15:0, 31:16
+     - frame number, frames dropped (both saturating counts since core reset)
+   * - 2
+     - 0, 1, 5:2, 16:6
+     - framing error, converged, passes run, points used
+   * - 3
+     - 15:0, 31:16
+     - candidates dropped, stars dropped (this frame, saturating)
+   * - 4 to 6
+     - 31:0
+     - position x, y, z of the body in the camera frame
+   * - 7 to 12
+     - 31:0
+     - normal matrix N11, N12, N13, N22, N23, N33 of the last pass
+   * - 13
+     - 7:0, 15:8
+     - star count ``n`` (0 to 128), result packets dropped (saturating since core reset)
+   * - 14 + 2k
+     - 31:16, 15:0
+     - star ``k``: x and y centroid, unsigned, 1/64 pixel
+   * - 15 + 2k
+     - 31:16, 15:4
+     - star ``k``: flux and peak pixel
+
+The last word carries ``m_res_tlast``. Unused bits are zero. Frame numbers
+count accepted frames from 0 after a core reset. Formats of the position and
+normal matrix are given in *Fit engine* in the specification, and of the star
+fields in *Star unit*.
+
+If a core reset cuts a packet that has started at the port, the word on offer
+stays until it is accepted, and the packet is then closed by the abort word
+0xAB00_0000 with ``m_res_tlast``. A link reset discards any packet in
+progress and leaves ``m_res_tvalid`` low.
+
+If the result packer is still sending a packet when the next fit ends, the
+next packet is dropped, its star-list half released, and the dropped-packet
+count raised.

@@ -1,0 +1,1 @@
+.. This part is completed from the first synthesis and floorplan.
