@@ -608,6 +608,7 @@ module arundo #(
       .clk_link(clk_link),
       .link_rst_n(link_rst_n),
       .core_held_link(core_held_link),
+      .scan_en(scan_en),
       .s_cfg_tdata(s_cfg_tdata),
       .s_cfg_tvalid(s_cfg_tvalid),
       .s_cfg_tready(s_cfg_tready),
