@@ -1,3 +1,4 @@
+// Two previous projection rows around each beat, for the edge unit; the stream row is the centre row
 module grad_rows (
     input  logic        clk,
     input  logic        rst_n,
@@ -31,23 +32,39 @@ module grad_rows (
     input  logic [63:0] grb1_read_data
 );
 
-  assign out_valid = '0;
-  assign out_top = '0;
-  assign out_mid = '0;
-  assign out_bot = '0;
-  assign out_col = '0;
-  assign out_row = '0;
-  assign out_sof = '0;
-  assign out_buf = '0;
-  assign out_end = '0;
-  assign out_end_error = '0;
-  assign grb0_enable = '0;
-  assign grb0_write = '0;
-  assign grb0_address = '0;
-  assign grb0_write_data = '0;
-  assign grb1_enable = '0;
-  assign grb1_write = '0;
-  assign grb1_address = '0;
-  assign grb1_write_data = '0;
+  row_window #(
+      .BEAT_BITS(32)
+  ) u_row_window (
+      .clk(clk),
+      .rst_n(rst_n),
+      .in_valid(in_valid),
+      .in_data(in_data),
+      .in_col(in_col),
+      .in_row(in_row),
+      .in_sof(in_sof),
+      .in_buf(in_buf),
+      .in_end(in_end),
+      .in_end_error(in_end_error),
+      .out_valid(out_valid),
+      .out_top(out_top),
+      .out_mid(out_mid),
+      .out_bot(out_bot),
+      .out_col(out_col),
+      .out_row(out_row),
+      .out_sof(out_sof),
+      .out_buf(out_buf),
+      .out_end(out_end),
+      .out_end_error(out_end_error),
+      .mem0_enable(grb0_enable),
+      .mem0_write(grb0_write),
+      .mem0_address(grb0_address),
+      .mem0_write_data(grb0_write_data),
+      .mem0_read_data(grb0_read_data),
+      .mem1_enable(grb1_enable),
+      .mem1_write(grb1_write),
+      .mem1_address(grb1_address),
+      .mem1_write_data(grb1_write_data),
+      .mem1_read_data(grb1_read_data)
+  );
 
 endmodule
