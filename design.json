@@ -7,12 +7,26 @@
     "rtl/sram_sp.sv",
     "rtl/cdc_fifo.sv",
     "rtl/pix_in.sv",
+    "rtl/row_window.sv",
     "rtl/line_buffer.sv",
     "rtl/grad_unit.sv",
     "rtl/grad_rows.sv",
+    "rtl/edge_offset.sv",
+    "rtl/edge_queue.sv",
     "rtl/edge_unit.sv",
     "rtl/edge_bank.sv",
+    "rtl/star_divider.sv",
     "rtl/star_unit.sv",
+    "rtl/fit_multiplier.sv",
+    "rtl/fit_chain.sv",
+    "rtl/fit_normalizer.sv",
+    "rtl/fit_rsqrt_seed.sv",
+    "rtl/fit_rsqrt_square.sv",
+    "rtl/fit_reciprocal_seed.sv",
+    "rtl/fit_program.sv",
+    "rtl/fit_scalar.sv",
+    "rtl/fit_sweep.sv",
+    "rtl/fit_pass.sv",
     "rtl/fit_engine.sv",
     "rtl/cfg_regs.sv",
     "rtl/res_packer.sv",
@@ -21,18 +35,42 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 8.333, "target_ns": 8.333},
-    {"port": "clk_link", "period_ns": 16.0, "target_ns": 16.0}
+    {
+      "port": "clk_core",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "clk_link",
+      "period_ns": 16.0,
+      "target_ns": 16.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_link_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_link_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "arundo_tb",
-    "files": ["tb/arundo_tb.sv"],
+    "files": [
+      "tb/arundo_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/arundo_model.py",
@@ -42,7 +80,18 @@
     "RM_IHPSG13_1P_512x64_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/arundo_func.sdc"]},
-  "goal": {"figure": "bench_fit_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/arundo_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_fit_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,6 +1,6 @@
 // Arundo-RNP star-and-limb relative navigation processor
 module arundo #(
-    parameter int FIT_MULTIPLIERS = 4
+    parameter int FIT_MULTIPLIERS = 3
 ) (
     input  logic        clk_core,
     input  logic        rst_core_n,
