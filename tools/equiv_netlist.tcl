@@ -1,0 +1,11 @@
+# Netlist of the placed layout for the equivalence check, without the scan outputs
+source flow/views.tcl
+read_db $::env(FLOW_DIR)/placed.odb
+
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+    if {[string match {scan_out\[*\]} [$bterm getName]]} {
+        odb::dbBTerm_destroy $bterm
+    }
+}
+write_verilog $::env(EQUIV_DIR)/in/netlist.v
