@@ -26,3 +26,50 @@ sdc = ["constraints/arundo_shift.sdc"]
 [[mode]]
 name = "capture"
 sdc = ["constraints/arundo_capture.sdc"]
+
+# Port budgets in the test modes
+# Scan ports are timed against the 40 ns test clocks and get a quarter of the period each way.
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 25]
+output_pct = [0, 25]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "s_pix_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "s_cfg_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 7.2]
+output_ns = [0.0, 7.2]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "m_res_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 7.2]
+output_ns = [0.0, 7.2]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "clk_*"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "rst_*"
+driver = "sg13g2_buf_4"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"

@@ -1,0 +1,131 @@
+# Arundo-RNP build
+# Stages run again only when the content of their inputs changes: each stage depends on a stamp file
+# that holds the checksums of its inputs and is rewritten only when they differ.
+
+include flow/config.mk
+include tools/tools.mk
+include tools/sim.mk
+
+FLOW := build/flow
+EQUIV_DIR := $(FLOW)/equiv
+SIGNOFF_CONFIG := signoff/arundo.toml
+PICTURE := runs/arundo_placed.png
+
+.DELETE_ON_ERROR:
+
+.PHONY: bench ci synth floorplan place check-flow check-constraints check-layout check-layout-fails equiv \
+	early picture clean-flow FORCE
+
+synth: $(FLOW)/synth/arundo.v
+floorplan: $(FLOW)/floorplan.def
+place: $(FLOW)/placed.def
+
+# Stamps
+# $(1): settings that count beside the files
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F) changed"; fi
+endef
+
+# Synthesis
+ifeq ($(strip $(RTL_FILES)),)
+$(error design.json names no RTL files)
+endif
+
+$(FLOW)/synth.inputs: design.json $(RTL_FILES) $(FLOW_SDC) $(SDC_PARTS) tools/synth.tcl FORCE
+	$(call stamp,$(RTL_FILES))
+
+$(FLOW)/synth/arundo.v: $(FLOW)/synth.inputs
+	@mkdir -p $(@D)
+	$(call SYNTHESIZE,$(@D),$(FLOW_SDC),$(RTL_FILES)) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -v '^#' $(@D)/results.txt | head -3
+
+# Floorplan, scan flops, pins and power grid
+$(FLOW)/floorplan.inputs: $(FLOW)/synth/arundo.v $(FLOW_SDC) $(SDC_PARTS) $(COMMON_SCRIPTS) $(FLOORPLAN_SCRIPTS) FORCE
+	$(call stamp)
+
+$(FLOW)/floorplan.def: $(FLOW)/floorplan.inputs
+	FLOW_DIR=$(FLOW) NETLIST=$(FLOW)/synth/arundo.v SDC_FILE=$(FLOW_SDC) \
+		$(LAYOUT) flow/floorplan.tcl > $(FLOW)/floorplan.log 2>&1 || { tail -20 $(FLOW)/floorplan.log; exit 1; }
+	@grep '^floorplan:\|^scan:' $(FLOW)/floorplan.log
+
+# Global placement, scan chains, repair and legalization
+$(FLOW)/place.inputs: $(FLOW)/floorplan.def $(FLOW_SDC) $(SDC_PARTS) $(COMMON_SCRIPTS) $(PLACE_SCRIPTS) FORCE
+	$(call stamp)
+
+$(FLOW)/placed.def: $(FLOW)/place.inputs
+	FLOW_DIR=$(FLOW) SDC_FILE=$(FLOW_SDC) \
+		$(LAYOUT) flow/place.tcl > $(FLOW)/place.log 2>&1 || { tail -20 $(FLOW)/place.log; exit 1; }
+	@grep '^region\|^scan:\|^worst slack\|^tns' $(FLOW)/place.log
+
+# Checks of the placed layout
+# Constraints of every mode, supplies and legality, then the floorplan and scan targets.
+define check_mode
+	FLOW_DIR=$(FLOW) MODE_SDC=$(SDC_$(1)) $(LAYOUT) flow/check_placed.tcl > $(FLOW)/check_$(1).log 2>&1 \
+		|| { tail -30 $(FLOW)/check_$(1).log; exit 1; }
+	@grep '^placed layout' $(FLOW)/check_$(1).log
+
+endef
+
+check-constraints: $(FLOW)/placed.def
+	@rm -f $(FLOW)/untimed_*.txt $(FLOW)/unclocked_*.txt
+	$(foreach mode,$(MODES),$(call check_mode,$(mode)))
+	@for kind in untimed unclocked; do \
+		left=$$(cat $(FLOW)/$${kind}_*.txt | sort | uniq -c | awk '$$1 == $(words $(MODES)) {print $$2}'); \
+		if [ -n "$$left" ]; then echo "$$kind in every mode:"; echo "$$left" | head -20; exit 1; fi; \
+	done
+	@echo "constraints: every endpoint and register is timed in some mode"
+
+check-layout: $(FLOW)/placed.def
+	python3 flow/check_layout.py --settings flow/settings.tcl --def $(FLOW)/placed.def \
+		--floorplan $(FLOW)/floorplan.def --chains $(FLOW)/scan_chains.txt
+
+# The same check on a small layout that breaks each rule must fail
+check-layout-fails:
+	@if python3 flow/check_layout.py --settings flow/settings.tcl --def tests/cases/flow/bad_placed.def \
+		--floorplan tests/cases/flow/bad_placed.def --chains tests/cases/flow/bad_scan_chains.txt; then \
+		echo "check_layout.py passed a layout that breaks its rules"; exit 1; \
+	else echo "check_layout.py failed on the bad layout, as it must"; fi
+
+# Equivalence of the placed netlist with the RTL
+$(EQUIV_DIR)/report.json: $(FLOW)/placed.def $(FLOW)/synth.inputs
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	$(call EQUIV_REFERENCE,$(EQUIV_DIR),$(RTL_FILES)) > $(EQUIV_DIR)/reference.log 2>&1
+	FLOW_DIR=$(FLOW) EQUIV_DIR=$(EQUIV_DIR) $(EQUIV_NETLIST) > $(EQUIV_DIR)/netlist.log 2>&1
+	cp -r $(FLOW)/synth/stages $(EQUIV_DIR)/in/stages
+	cp $(SLOW_CELLS) $(SLOW_MACROS) $(EQUIV_DIR)/in/
+	echo "$$EQUIV_JOB" > $(EQUIV_DIR)/job.yaml
+	( $(call EQUIV_CHECK,$(EQUIV_DIR)) ) > $(EQUIV_DIR)/equiv.log 2>&1 || { tail -30 $(EQUIV_DIR)/equiv.log; exit 1; }
+	@tail -3 $(EQUIV_DIR)/equiv.log
+
+equiv: $(EQUIV_DIR)/report.json
+
+# Sign-off's early checks of constraints and taps on the placed layout
+early: $(FLOW)/placed.def
+	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --early $(FLOW)/placed.def
+
+# Picture of the placed layout
+# Cells show only at 2 um a pixel or finer, so the picture is drawn at that and then scaled down.
+picture: $(FLOW)/placed.def
+	@mkdir -p $(dir $(PICTURE))
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW)/placed.def IMAGE_FILE=$(FLOW)/placed_full.png IMAGE_RESOLUTION=2.0 \
+		openroad -exit -no_splash -threads $(THREADS) flow/image.tcl > $(FLOW)/picture.log 2>&1
+	convert $(FLOW)/placed_full.png -resize 800x -colors 64 $(PICTURE)
+
+# The flow's part of continuous integration: through global placement, then its checks
+check-flow: place check-constraints check-layout check-layout-fails equiv early
+
+# Sign-off's checks of the design files and the testbench, then mutants once the testbench passes
+SIGNOFF_FUNCTION := lock,design,bench
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION) --out build/signoff/bench
+
+# The test command of continuous integration
+ci: bench check-flow
+
+clean-flow:
+	rm -rf $(FLOW)
+
+FORCE:

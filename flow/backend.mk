@@ -1,0 +1,84 @@
+# Layout stages after placement: clock trees and repair, global routing, detailed routing, final files and GDS
+# Each stage reads the database that the stage before it left in BACKEND, and runs again only when the
+# content of its inputs changes.
+
+BACKEND ?= build/backend
+BACKEND_THREADS := 8
+MERGE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+# Detailed routing starts only from a global route without overflow whose setup slack is at least this.
+ROUTE_LEAST_SLACK := -0.4
+
+BACKEND_COMMON := $(COMMON_SCRIPTS) flow/backend_settings.tcl flow/stage_figures.tcl flow/sram_reports.tcl
+CTS_SCRIPTS := flow/cts.tcl flow/early_clock.tcl flow/clock_groups.tcl
+
+.PHONY: cts global-route route finish gds backend-table
+
+cts: $(BACKEND)/repaired.def
+global-route: $(BACKEND)/global_route.def
+route: $(BACKEND)/routed.def
+finish: $(BACKEND)/final.def
+gds: $(BACKEND)/final.gds
+
+# Every stage runs with the same thread count, so that its results repeat exactly.
+$(BACKEND)/repaired.def $(BACKEND)/global_route.def $(BACKEND)/routed.def $(BACKEND)/final.def: \
+	private THREADS := $(BACKEND_THREADS)
+
+define run_stage
+	BACKEND_DIR=$(BACKEND) FLOW_DIR=$(FLOW) SDC_FILE=$(FLOW_SDC) \
+		$(LAYOUT) flow/$(1).tcl > $(BACKEND)/$(1).log 2>&1 || { tail -20 $(BACKEND)/$(1).log; exit 1; }
+endef
+
+# Clock trees, the macros' early clock, and repair behind the trees
+$(BACKEND)/cts.inputs: $(FLOW)/placed.def $(FLOW_SDC) $(SDC_PARTS) $(BACKEND_COMMON) $(CTS_SCRIPTS) FORCE
+	$(call stamp)
+
+$(BACKEND)/repaired.def: $(BACKEND)/cts.inputs
+	$(call run_stage,cts)
+	@grep '^early clock: round [0-9]* moved\|^hold repair\|^figures' $(BACKEND)/cts.log
+	@cat $(BACKEND)/cts_clock_groups.txt
+
+# Global routes, repair on them, and antennas
+$(BACKEND)/global_route.inputs: $(BACKEND)/repaired.def $(BACKEND_COMMON) flow/global_route.tcl FORCE
+	$(call stamp)
+
+$(BACKEND)/global_route.def: $(BACKEND)/global_route.inputs
+	$(call run_stage,global_route)
+	@grep '^repair on the routes\|^global route\|^figures' $(BACKEND)/global_route.log
+	@awk '$$1 == "overflow" && $$2 > 0 {print "global route: overflow in " $$2 " places"; exit 1}' \
+		$(BACKEND)/global_route.figures
+	@awk '$$1 == "setup_wns_slow" && $$2 < $(ROUTE_LEAST_SLACK) {print "global route: setup slack " $$2; exit 1}' \
+		$(BACKEND)/global_route.figures
+
+# Fill and detailed routes
+$(BACKEND)/route.inputs: $(BACKEND)/global_route.def $(BACKEND_COMMON) flow/route.tcl FORCE
+	$(call stamp)
+
+$(BACKEND)/routed.def: $(BACKEND)/route.inputs
+	$(call run_stage,route)
+	@grep '^detailed route\|^figures' $(BACKEND)/route.log
+
+# Final database, DEF, netlist and SDC, with timing on extracted wires
+$(BACKEND)/finish.inputs: $(BACKEND)/routed.def $(BACKEND_COMMON) flow/finish.tcl FORCE
+	$(call stamp)
+
+$(BACKEND)/final.def: $(BACKEND)/finish.inputs
+	$(call run_stage,finish)
+	@grep '^figures' $(BACKEND)/finish.log
+
+# GDS from the kit's cell and SRAM layouts
+# The DEF is read with the LEF files that the layout was made with, those of the flow's platform folder.
+LAYOUT_LEF_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+LAYOUT_LEFS := $(LAYOUT_LEF_DIR)/sg13g2_tech.lef $(LAYOUT_LEF_DIR)/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(LAYOUT_LEF_DIR)/$(macro).lef)
+CELL_LAYOUTS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
+LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+
+$(BACKEND)/final.gds: $(BACKEND)/final.def flow/merge_gds.py
+	$(MERGE_PYTHON) flow/merge_gds.py $< $@ --top $(TOP) --map $(LAYER_MAP) \
+		$(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) $(foreach gds,$(CELL_LAYOUTS),--cells $(gds)) \
+		> $(BACKEND)/gds.log 2>&1 || { tail -20 $(BACKEND)/gds.log; exit 1; }
+	@cat $(BACKEND)/gds.log
+
+# Figures of every stage for the table of runs
+backend-table:
+	@tclsh flow/stage_table.tcl $(BACKEND)

@@ -1,0 +1,33 @@
+# Final layout of arundo: checks, final files, and timing on extracted wires
+source flow/settings.tcl
+source flow/views.tcl
+source flow/queries.tcl
+source flow/backend_settings.tcl
+source flow/stage_figures.tcl
+source flow/sram_reports.tcl
+set out_dir $::env(BACKEND_DIR)
+
+read_db $out_dir/routed.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source flow/parasitics.tcl
+
+check_placement
+global_connect
+
+# Final files
+# They are written before extraction, which drops the router's patches from the database.
+write_db $out_dir/final.odb
+write_def $out_dir/final.def
+write_verilog -remove_cells $fill_cells $out_dir/final.v
+write_sdc $out_dir/final.sdc
+
+# Timing on extracted wires
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+set routed [read_stage_figures $out_dir/routed.figures]
+write_stage_figures $out_dir/final.figures final [dict filter $routed key drc antennas]
+report_sram_pins $out_dir/final_sram_pins.txt
+puts [sram_pin_summary]
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format end > $out_dir/final_setup_ends.txt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -format end > $out_dir/final_hold_ends.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/final_limits.txt

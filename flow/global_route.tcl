@@ -1,0 +1,76 @@
+# Global routing of arundo, timing repair on the routes, and antenna repair
+source flow/settings.tcl
+source flow/views.tcl
+source flow/queries.tcl
+source flow/backend_settings.tcl
+source flow/stage_figures.tcl
+source flow/sram_reports.tcl
+set out_dir $::env(BACKEND_DIR)
+
+read_db $out_dir/repaired.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source flow/parasitics.tcl
+set block [ord::get_db_block]
+
+# Routing room
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Global routes
+global_route -allow_congestion -congestion_report_file $out_dir/congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+
+# Repair on the routes
+# Each repair changes cells, so the routes of the nets that it touched are updated at its end.
+set cells_before [llength [$block getInsts]]
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+set hold_before [llength [$block getInsts]]
+global_route -start_incremental
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+global_route -end_incremental
+estimate_parasitics -global_routing
+set hold_cells_added [expr {[llength [$block getInsts]] - $hold_before}]
+set repair_cells [expr {[llength [$block getInsts]] - $cells_before}]
+puts "repair on the routes: $repair_cells cells, $hold_cells_added of them for hold"
+
+# Antennas
+repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
+check_placement
+
+# Overflow
+# The route was allowed to end with overflow, so that the layout and its congestion can be looked at;
+# the count comes from the report, and detailed routing does not start while it is above zero.
+set overflow 0
+set congestion [open $out_dir/congestion.rpt]
+foreach line [split [read $congestion] \n] {
+    if {[string match "violation*" $line]} {
+        incr overflow
+    }
+}
+close $congestion
+puts "global route: $overflow congested places"
+
+# Global route figures
+estimate_parasitics -global_routing
+write_stage_figures $out_dir/global_route.figures global_route \
+    [dict create overflow $overflow hold_cells $hold_cells_added repair_cells $repair_cells]
+report_sram_pins $out_dir/global_route_sram_pins.txt
+puts [sram_pin_summary]
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format end > $out_dir/global_route_setup_ends.txt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $out_dir/global_route_setup_paths.txt
+
+write_guides $out_dir/global_route.guides
+write_db $out_dir/global_route.odb
+write_def $out_dir/global_route.def

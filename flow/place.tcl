@@ -1,0 +1,90 @@
+# Placement of arundo
+source flow/settings.tcl
+source flow/views.tcl
+source flow/queries.tcl
+set out_dir $::env(FLOW_DIR)
+
+read_db $out_dir/floorplan.odb
+read_sdc $::env(SDC_FILE)
+source flow/parasitics.tcl
+
+# Planned regions
+proc box_of {unit} {
+    set box [[unit_macro $unit] getBBox]
+    lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}
+}
+proc cap_region {name density x1 y1 x2 y2} {
+    create_blockage -region [list $x1 $y1 $x2 $y2] -max_density $density
+    puts [format "region %-12s %4.0f%%  (%.1f %.1f) (%.1f %.1f)" $name $density $x1 $y1 $x2 $y2]
+}
+
+lassign [box_of u_lb0] west_edge south_band_top - -
+lassign [box_of u_grb1] - - - north_band_bottom
+lassign [box_of u_lb1] - - gap_west -
+set die [[ord::get_db_block] getDieArea]
+set die_width [ord::dbu_to_microns [$die xMax]]
+set die_height [ord::dbu_to_microns [$die yMax]]
+set link_west [expr {$die_width - $core_margin_x - $east_strip_width}]
+
+source flow/unit_regions.tcl
+
+# Density caps
+# Each region's boxes get a cap, so no band fills up beside an empty one. The fit engine keeps its cap at
+# 52% in revision A, which leaves room beside its accumulators for revision B's weighting.
+dict for {name list} $boxes {
+    set cap [expr {$name eq "fit" ? $fit_density_cap : $region_density_cap}]
+    foreach box $list {
+        cap_region $name $cap {*}$box
+    }
+}
+
+# Global placement
+global_placement -timing_driven -density $place_density
+
+source flow/scan_stitch.tcl
+
+# Repair and legalization
+# The caps and regions have shaped the global placement and go now: with the caps in place,
+# repair_design found no room for any buffer (RSZ-0022), and the regions would keep new buffers out.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+foreach region [[ord::get_db_block] getRegions] {
+    foreach group [$region getGroups] {
+        odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+}
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+
+# Paths that the RTL leaves long, before timing repair
+set units_report placed_units_before_repair.txt
+source flow/timing_by_unit.tcl
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {fanout capacitance} > $out_dir/placed_setup_paths_before_repair.txt
+report_worst_slack -max -digits 3
+
+# Timing repair
+repair_timing -setup
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# Placed figures
+# Clocks are still ideal, so hold is only a first look at the fast corner.
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_checks -path_delay max -group_path_count 30 -sort_by_slack -format summary > $out_dir/placed_setup_summary.txt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {fanout capacitance} > $out_dir/placed_setup_paths.txt
+set units_report placed_units.txt
+source flow/timing_by_unit.tcl
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/placed_limits.txt
+
+write_db $out_dir/placed.odb
+write_def $out_dir/placed.def
+write_verilog $out_dir/placed.v

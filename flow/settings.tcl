@@ -1,0 +1,46 @@
+# Layout settings of arundo, by stage
+
+# Outline
+# The core holds the scan-inserted cells at 52% of the area left beside the macros, 1.6 times as wide as high.
+# The first synthesis of the whole RTL gave 1.402 mm2 of scan-inserted cells beside 1.022 mm2 of macros:
+# 1.402 / 0.52 + 1.022 = 3.717 mm2, so 2439.36 um (5082 sites) by 1523.34 um (403 rows).
+set target_utilization 0.52
+set core_aspect 1.6
+set core_width 2439.36
+set core_height 1523.34
+# Margins keep the core on the site grid: 0.48 um across and 3.78 um rows.
+set core_margin_x 10.08
+set core_margin_y 11.34
+
+# Macros
+# Offsets are from the core's lower left corner.
+set west_margin 200.0
+set macro_gap 10.08
+set macro_halo 10.0
+
+# Tracks on Metal1 to Metal5
+# The cells' pins sit on a 0.48 um grid across and 0.42 um along the rows, unlike the platform's tracks.
+set track_x_pitch 0.48
+set track_y_pitch 0.42
+
+# Signal layers
+set signal_layers Metal2-Metal5
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal4
+
+# Power grid
+set rail_width 0.44
+set top_strap_width 4.0
+set top_strap_pitch 100.0
+set metal5_strap_width 2.0
+set macro_strap_pitch 30.0
+
+# Placement
+# The link strip is measured from the core's east edge and the south band's split from its west edge;
+# the bank pipelines stand bank_depth deep in front of their macros' pins.
+set place_density 0.62
+set fit_density_cap 52
+set region_density_cap 70
+set east_strip_width 320.0
+set south_split 640.0
+set bank_depth 50.0

@@ -1,0 +1,12 @@
+run,netlist,stage reached,setup WNS ns,setup TNS ns,hold WNS ns,placement overflow,DRC count,cell area um2,record
+R01,top with empty units,floorplan and grid,,,,,not routed,334,r01_grid.rst
+R02,units partly written (15113 cells),placed,-0.721,-8.182,not measured,0.0993,not routed,382588,
+R03,all units but the fit engine (32738 cells),placed,-0.712,-6.904,not measured,not recorded,not routed,not recorded,
+R04,whole RTL (67225 cells) in the planned 2060 x 1289 um core,floorplan; global placement stopped at 142% utilization,,,,,not routed,1402130 before placement,r04_outline.rst
+R05,whole RTL in the 2439 x 1523 um core with density caps only,placed,-4.694,-380.992,not measured,not recorded,not routed,not recorded,r04_outline.rst
+R06,as R05 with unit regions,global placement stopped: fit engine region at 101.5% of its cap,,,,,not routed,,r04_outline.rst
+R07,as R06 with the south band split at 640 um,placed without timing repair,-3.953,-146.190,not measured,not recorded,not routed,not recorded,r07_timing_repair.rst
+R08,as R07 with timing repair after legalization,placed,0.634,0.000,not measured,not recorded,not routed,1519520,r07_timing_repair.rst
+R09,as R08 on the platform's views (67981 cells),placed,0.395,0.000,not measured,not recorded,not routed,not recorded,r09_platform_views.rst
+R10,whole RTL (67991 cells; 14540 registers),placed,0.362,0.000,-0.684 (ideal clocks),0.0973,not routed,1511471,r07_timing_repair.rst
+R11,whole RTL after the fit engine's rework (64386 cells; 14193 registers),placed,0.259,0.000,-0.648 (ideal clocks),0.0965,not routed,1462401,r07_timing_repair.rst
