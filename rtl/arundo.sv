@@ -457,10 +457,11 @@ module arundo #(
 
   assign cand_ready[0] = cand_buf ? bank_cand_ready[2] : bank_cand_ready[0];
   assign cand_ready[1] = cand_buf ? bank_cand_ready[3] : bank_cand_ready[1];
-  assign fit_read_data[63:0] = fit_buf ? bank_read_data[191:128] : bank_read_data[63:0];
-  assign fit_read_data[127:64] = fit_buf ? bank_read_data[255:192] : bank_read_data[127:64];
-  assign fit_read_valid[0] = fit_buf ? bank_read_valid[2] : bank_read_valid[0];
-  assign fit_read_valid[1] = fit_buf ? bank_read_valid[3] : bank_read_valid[1];
+  // Only the buffer that the fit engine addresses returns data, so the two merge by OR
+  assign fit_read_data[63:0] = bank_read_data[63:0] | bank_read_data[191:128];
+  assign fit_read_data[127:64] = bank_read_data[127:64] | bank_read_data[255:192];
+  assign fit_read_valid[0] = bank_read_valid[0] | bank_read_valid[2];
+  assign fit_read_valid[1] = bank_read_valid[1] | bank_read_valid[3];
   assign fit_sweep_busy = fit_buf ? |bank_sweep_busy[3:2] : |bank_sweep_busy[1:0];
 
   // Star unit and star list

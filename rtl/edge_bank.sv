@@ -201,7 +201,9 @@ module edge_bank (
     end
   end
 
-  assign fit_read_data = read_word;
+  // Read data is zero outside a fit read, so the top can merge the two buffers with an OR instead of a
+  // select that would have to reach both edges of the die.
+  assign fit_read_data = read_word & {64{fit_read_valid}};
 
   // Gating and port sharing checks
   access_gate_open: assert property (@(posedge clk) disable iff (!rst_n) mem_enable |-> port_enable);
