@@ -1,19 +1,18 @@
-// Registers that pass a value on once a period, so stage j holds it j periods longer
+// Registers on a clock that ticks once a period, so stage j holds a value j periods longer
 module fit_chain #(
     parameter int WIDTH = 1,
     parameter int DEPTH = 1
 ) (
-    input  logic                   clk,
-    input  logic                   rst_n,
-    input  logic                   enable,
-    input  logic [WIDTH-1:0]       d,
+    input  logic                        clk,
+    input  logic                        rst_n,
+    input  logic [WIDTH-1:0]            d,
     output logic [DEPTH-1:0][WIDTH-1:0] q
 );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       q <= '0;
-    end else if (enable) begin
+    end else begin
       q[0] <= d;
       for (int j = 1; j < DEPTH; j++) begin
         q[j] <= q[j-1];

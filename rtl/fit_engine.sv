@@ -133,11 +133,11 @@ module fit_engine #(
   // Frame ends and edge-list completions, one record for each buffer
 
   logic [1:0]       end_seen_q;
-  logic [1:0]       end_error_q;
-  logic [1:0][15:0] number_q;
+  logic [1:0]       end_error;
+  logic [1:0][15:0] number;
   logic [1:0]       done_seen_q;
-  logic [1:0]       done_error_q;
-  logic [1:0][15:0] dropped_q;
+  logic [1:0]       done_error;
+  logic [1:0][15:0] dropped;
   logic             buffer_q;
   logic             next_buffer_q;
   logic             finished;
@@ -148,11 +148,7 @@ module fit_engine #(
   always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       end_seen_q <= '0;
-      end_error_q <= '0;
-      number_q <= '0;
       done_seen_q <= '0;
-      done_error_q <= '0;
-      dropped_q <= '0;
     end else begin
       if (finished) begin
         end_seen_q[buffer_q] <= 1'b0;
@@ -160,15 +156,59 @@ module fit_engine #(
       end
       if (frame_end) begin
         end_seen_q[frame_end_buf] <= 1'b1;
-        end_error_q[frame_end_buf] <= frame_end_error;
-        number_q[frame_end_buf] <= frame_end_number;
       end
       if (edge_done) begin
         done_seen_q[edge_done_buf] <= 1'b1;
-        done_error_q[edge_done_buf] <= edge_done_error;
-        dropped_q[edge_done_buf] <= edge_dropped;
       end
     end
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_record
+    logic        end_clk;
+    logic        done_clk;
+    logic        end_error_q;
+    logic [15:0] number_q;
+    logic        done_error_q;
+    logic [15:0] dropped_q;
+
+    clock_gate u_end_gate (
+        .clk(engine_clk),
+        .enable(frame_end && frame_end_buf == 1'(b)),
+        .test_enable(scan_en),
+        .gated_clk(end_clk)
+    );
+
+    clock_gate u_done_gate (
+        .clk(engine_clk),
+        .enable(edge_done && edge_done_buf == 1'(b)),
+        .test_enable(scan_en),
+        .gated_clk(done_clk)
+    );
+
+    always_ff @(posedge end_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        end_error_q <= 1'b0;
+        number_q <= '0;
+      end else begin
+        end_error_q <= frame_end_error;
+        number_q <= frame_end_number;
+      end
+    end
+
+    always_ff @(posedge done_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        done_error_q <= 1'b0;
+        dropped_q <= '0;
+      end else begin
+        done_error_q <= edge_done_error;
+        dropped_q <= edge_dropped;
+      end
+    end
+
+    assign end_error[b] = end_error_q;
+    assign number[b] = number_q;
+    assign done_error[b] = done_error_q;
+    assign dropped[b] = dropped_q;
   end
 
   // Shared multipliers
@@ -176,10 +216,6 @@ module fit_engine #(
   logic [N-1:0][19:0] operand_a;
   logic [N-1:0][19:0] operand_b;
   logic [N-1:0][39:0] product;
-  // The scalar unit takes multiplier 0's sum before its register, the others' go unread.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [N-1:0][39:0] product_next;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [N-1:0][19:0] sweep_a;
   logic [N-1:0][19:0] sweep_b;
   logic [N-1:0][19:0] pass_a;
@@ -211,8 +247,7 @@ module fit_engine #(
         .rst_n(rst_n),
         .a(operand_a[m]),
         .b(operand_b[m]),
-        .product(product[m]),
-        .product_next(product_next[m])
+        .product(product[m])
     );
   end
 
@@ -234,6 +269,7 @@ module fit_engine #(
   fit_scalar u_scalar (
       .clk(engine_clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .start(scalar_start_q),
       .program_select(program_q),
       .done(scalar_done),
@@ -247,7 +283,7 @@ module fit_engine #(
       .sums(sums),
       .multiplier_a(scalar_a),
       .multiplier_b(scalar_b),
-      .product(product_next[0]),
+      .product(product[0]),
       .fixed(fixed),
       .wide(wide),
       .scale(scale),
@@ -279,6 +315,7 @@ module fit_engine #(
   ) u_sweep (
       .clk(engine_clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .start(sweep_run_q),
       .done(sweep_done),
       .matrix(matrix),
@@ -307,6 +344,7 @@ module fit_engine #(
   ) u_pass (
       .clk(engine_clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .start(pass_run_q),
       .clear_sums(sweep_run_q),
       .clear_words(clear_words_q),
@@ -386,8 +424,8 @@ module fit_engine #(
           if (chosen) begin
             buffer_q <= chosen_buffer;
             passes_q <= '0;
-            framing_error_q <= end_error_q[chosen_buffer];
-            if (end_error_q[chosen_buffer]) begin
+            framing_error_q <= end_error[chosen_buffer];
+            if (end_error[chosen_buffer]) begin
               state_q <= WAIT_EDGE;
             end else begin
               state_q <= COMPOSE;
@@ -403,7 +441,7 @@ module fit_engine #(
         end
         WAIT_EDGE: begin
           if (done_seen_q[buffer_q]) begin
-            if (framing_error_q || done_error_q[buffer_q]) begin
+            if (framing_error_q || done_error[buffer_q]) begin
               framing_error_q <= 1'b1;
               state_q <= CLEAR;
               scalar_start_q <= 1'b1;
@@ -502,9 +540,9 @@ module fit_engine #(
   // Results
 
   assign result_valid = result_valid_q;
-  assign result_frame = number_q[buffer_q];
+  assign result_frame = number[buffer_q];
   assign result_buf = buffer_q;
-  assign result_dropped = dropped_q[buffer_q];
+  assign result_dropped = dropped[buffer_q];
   assign result_status = {15'd0, framing_error_q ? 11'd0 : points, passes_q,
                           converged && !framing_error_q, framing_error_q};
   assign result_position = {wide[2][31:0], wide[1][31:0], wide[0][31:0]};

@@ -4,8 +4,7 @@ module fit_multiplier (
     input  logic               rst_n,
     input  logic signed [19:0] a,
     input  logic signed [19:0] b,
-    output logic signed [39:0] product,
-    output logic signed [39:0] product_next
+    output logic signed [39:0] product
 );
 
   logic signed [19:0] a_q;
@@ -13,6 +12,7 @@ module fit_multiplier (
   logic signed [29:0] low_q;
   logic signed [29:0] high_q;
   logic signed [39:0] product_q;
+  logic signed [39:0] product_next;
   logic signed [29:0] a_wide;
   logic signed [29:0] b_low;
   logic signed [29:0] b_high;

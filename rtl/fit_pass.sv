@@ -8,6 +8,7 @@ module fit_pass #(
 ) (
     input  logic                         clk,
     input  logic                         rst_n,
+    input  logic                         scan_en,
     input  logic                         start,
     input  logic                         clear_sums,
     input  logic                         clear_words,
@@ -139,6 +140,10 @@ module fit_pass #(
     return hot[modulo(time_of_point, PERIOD)];
   endfunction
 
+  function automatic logic emerging(input logic [PERIOD-1:0] hot, input int p);
+    return hot[modulo(slot_of(p) + LATENCY, PERIOD)];
+  endfunction
+
   // Reads, and on the last pass a zero written right behind each read
 
   logic       read_now;
@@ -186,15 +191,23 @@ module fit_pass #(
   logic                           word_valid;
   logic [2:0][19:0]               unit_q;
   logic [VALID_RESIDUAL_STAGE:0]  valid_flag;
+  logic                           point_clk;
 
   assign word = read_parity_q[2] ? mem_read_data[123:64] : mem_read_data[59:0];
   assign word_valid = read_issued_q[2] & mem_read_valid[read_parity_q[2]] &
                       (read_parity_q[2] ? mem_read_data[127] : mem_read_data[63]);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_point_gate (
+      .clk(clk),
+      .enable(at(slot_hot, -1)),
+      .test_enable(scan_en),
+      .gated_clk(point_clk)
+  );
+
+  always_ff @(posedge point_clk or negedge rst_n) begin
     if (!rst_n) begin
       unit_q <= '0;
-    end else if (at(slot_hot, -1)) begin
+    end else begin
       unit_q <= word;
     end
   end
@@ -203,9 +216,8 @@ module fit_pass #(
       .WIDTH(1),
       .DEPTH(VALID_RESIDUAL_STAGE + 1)
   ) u_valid_chain (
-      .clk(clk),
+      .clk(point_clk),
       .rst_n(rst_n),
-      .enable(at(slot_hot, -1)),
       .d(word_valid),
       .q(valid_flag)
   );
@@ -215,7 +227,6 @@ module fit_pass #(
   logic [PRODUCTS-1:0][19:0] request_a;
   logic [PRODUCTS-1:0][19:0] request_b;
   logic [PRODUCTS-1:0][39:0] result;
-  logic [PRODUCTS-1:0]       emerging;
   logic [PLANE_STAGE:0][39:0] plane;
   logic [19:0]               residual_q;
 
@@ -251,40 +262,49 @@ module fit_pass #(
     end
     for (int p = 0; p < PRODUCTS; p++) begin
       result[p] = product[p%N];
-      emerging[p] = at(slot_hot, slot_of(p) + LATENCY);
     end
   end
 
   // Projections onto the tangent plane
 
-  logic [1:0][41:0] projection_q;
+  logic [1:0][41:0] projection;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      projection_q <= '0;
-    end else begin
-      for (int axis = 0; axis < 2; axis++) begin
-        if (emerging[3*axis]) begin
-          logic [41:0] sum;
-          sum = 42'(signed'(result[3*axis]));
-          for (int p = 3 * axis + 1; p < 3 * axis + 3; p++) begin
-            if (slot_of(p) == slot_of(3 * axis)) begin
-              sum = sum + 42'(signed'(result[p]));
-            end
-          end
-          projection_q[axis] <= sum;
-        end else if (emerging[3*axis+2]) begin
-          logic [41:0] sum;
-          sum = projection_q[axis];
-          for (int p = 3 * axis + 1; p < 3 * axis + 3; p++) begin
-            if (slot_of(p) != slot_of(3 * axis)) begin
-              sum = sum + 42'(signed'(result[p]));
-            end
-          end
-          projection_q[axis] <= sum;
+  for (genvar axis = 0; axis < 2; axis++) begin : g_projection
+    logic        projection_clk;
+    logic [41:0] projection_q;
+    logic [41:0] first_sum;
+    logic [41:0] second_sum;
+
+    always_comb begin
+      first_sum = 42'(signed'(result[3*axis]));
+      second_sum = projection_q;
+      for (int p = 3 * axis + 1; p < 3 * axis + 3; p++) begin
+        if (slot_of(p) == slot_of(3 * axis)) begin
+          first_sum = first_sum + 42'(signed'(result[p]));
+        end else begin
+          second_sum = second_sum + 42'(signed'(result[p]));
         end
       end
     end
+
+    clock_gate u_gate (
+        .clk(clk),
+        .enable(emerging(slot_hot, 3*axis) || emerging(slot_hot, 3*axis+2)),
+        .test_enable(scan_en),
+        .gated_clk(projection_clk)
+    );
+
+    always_ff @(posedge projection_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        projection_q <= '0;
+      end else if (emerging(slot_hot, 3*axis)) begin
+        projection_q <= first_sum;
+      end else begin
+        projection_q <= second_sum;
+      end
+    end
+
+    assign projection[axis] = projection_q;
   end
 
   // Scale to the limb's angular radius and round to 20 bits
@@ -296,7 +316,7 @@ module fit_pass #(
       logic [53:0]        widened;
       logic signed [34:0] high;
       logic               half;
-      widened = 54'(signed'(projection_q[axis])) << scale;
+      widened = 54'(signed'(projection[axis])) << scale;
       high = signed'(35'(widened >> 19));
       half = widened[18];
       if (!valid_flag[VALID_PLANE_STAGE]) begin
@@ -311,13 +331,21 @@ module fit_pass #(
     end
   end
 
+  logic plane_clk;
+
+  clock_gate u_plane_gate (
+      .clk(clk),
+      .enable(at(slot_hot, PLANE_TIME)),
+      .test_enable(scan_en),
+      .gated_clk(plane_clk)
+  );
+
   fit_chain #(
       .WIDTH(40),
       .DEPTH(PLANE_STAGE + 1)
   ) u_plane_chain (
-      .clk(clk),
+      .clk(plane_clk),
       .rst_n(rst_n),
-      .enable(at(slot_hot, PLANE_TIME)),
       .d({scaled[0], scaled[1]}),
       .q(plane)
   );
@@ -325,28 +353,30 @@ module fit_pass #(
   // Residual of the squared distance
 
   logic signed [41:0] distance_q;
-  logic signed [41:0] distance_next;
   logic signed [41:0] residual_wide;
   logic [19:0]        residual_next;
   logic               residual_valid;
+  logic               distance_clk;
+  logic               residual_clk;
 
-  always_comb begin
-    distance_next = distance_q;
-    if (emerging[6]) begin
-      distance_next = 42'(signed'(result[6])) - 42'(signed'(radius_squared));
-      if (slot_of(8) == slot_of(6)) begin
-        distance_next = distance_next + 42'(signed'(result[8]));
-      end
-    end else if (emerging[8]) begin
-      distance_next = distance_q + 42'(signed'(result[8]));
-    end
-  end
+  clock_gate u_distance_gate (
+      .clk(clk),
+      .enable(emerging(slot_hot, 6) || emerging(slot_hot, 8)),
+      .test_enable(scan_en),
+      .gated_clk(distance_clk)
+  );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge distance_clk or negedge rst_n) begin
     if (!rst_n) begin
       distance_q <= '0;
+    end else if (emerging(slot_hot, 6)) begin
+      if (slot_of(8) == slot_of(6)) begin
+        distance_q <= 42'(signed'(result[6])) - 42'(signed'(radius_squared)) + 42'(signed'(result[8]));
+      end else begin
+        distance_q <= 42'(signed'(result[6])) - 42'(signed'(radius_squared));
+      end
     end else begin
-      distance_q <= distance_next;
+      distance_q <= distance_q + 42'(signed'(result[8]));
     end
   end
 
@@ -363,10 +393,17 @@ module fit_pass #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_residual_gate (
+      .clk(clk),
+      .enable(at(slot_hot, RESIDUAL_TIME)),
+      .test_enable(scan_en),
+      .gated_clk(residual_clk)
+  );
+
+  always_ff @(posedge residual_clk or negedge rst_n) begin
     if (!rst_n) begin
       residual_q <= '0;
-    end else if (at(slot_hot, RESIDUAL_TIME)) begin
+    end else begin
       residual_q <= residual_next;
     end
   end
@@ -382,13 +419,13 @@ module fit_pass #(
     add_now = '0;
     addend = '0;
     carry = '0;
-    add_now[0] = emerging[6];
+    add_now[0] = emerging(slot_hot, 6);
     addend[0] = 40'(signed'(result[6][39:9]));
     carry[0] = result[6][8];
-    add_now[1] = emerging[7];
+    add_now[1] = emerging(slot_hot, 7);
     addend[1] = 40'(signed'(result[7][39:9]));
     carry[1] = result[7][8];
-    add_now[3] = emerging[8];
+    add_now[3] = emerging(slot_hot, 8);
     addend[3] = 40'(signed'(result[8][39:9]));
     carry[3] = result[8][8];
     add_now[2] = at(slot_hot, PLANE_TIME + 1);
@@ -396,31 +433,97 @@ module fit_pass #(
     add_now[4] = at(slot_hot, PLANE_TIME + 1);
     addend[4] = 40'(signed'(plane[0][19:0]));
     add_now[5] = at(slot_hot, RESIDUAL_TIME) && residual_valid;
-    add_now[6] = emerging[9];
+    add_now[6] = emerging(slot_hot, 9);
     addend[6] = 40'(signed'(result[9][39:9]));
     carry[6] = result[9][8];
-    add_now[7] = emerging[10];
+    add_now[7] = emerging(slot_hot, 10);
     addend[7] = 40'(signed'(result[10][39:9]));
     carry[7] = result[10][8];
     add_now[8] = at(slot_hot, RESIDUAL_TIME) && residual_valid;
     addend[8] = 40'(signed'(residual_next));
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sums <= '0;
-    end else if (start || clear_sums) begin
-      sums <= '0;
-    end else begin
-      for (int n = 0; n < 9; n++) begin
-        if (add_now[n]) begin
-          sums[n] <= sums[n] + addend[n] + 40'(carry[n]);
+  // Accumulators that add in the same cycle share a clock gate.
+  function automatic int add_key(input int n);
+    case (n)
+      0: return modulo(slot_of(6) + LATENCY, PERIOD);
+      1: return modulo(slot_of(7) + LATENCY, PERIOD);
+      2, 4: return modulo(PLANE_TIME + 1, PERIOD);
+      3: return modulo(slot_of(8) + LATENCY, PERIOD);
+      5, 8: return PERIOD + modulo(RESIDUAL_TIME, PERIOD);
+      6: return modulo(slot_of(9) + LATENCY, PERIOD);
+      default: return modulo(slot_of(10) + LATENCY, PERIOD);
+    endcase
+  endfunction
+
+  function automatic int group_of(input int n);
+    int group;
+    group = 0;
+    for (int k = 0; k < n; k++) begin
+      int first;
+      first = 1;
+      for (int j = 0; j < k; j++) begin
+        if (add_key(j) == add_key(k)) begin
+          first = 0;
         end
       end
-      if (add_now[5]) begin
-        sums[5] <= sums[5] + 40'd1;
+      if (first == 1 && add_key(k) == add_key(n)) begin
+        return group;
+      end
+      group = group + first;
+    end
+    return group;
+  endfunction
+
+  function automatic int first_of(input int group);
+    for (int n = 0; n < 9; n++) begin
+      if (group_of(n) == group) begin
+        return n;
       end
     end
+    return 0;
+  endfunction
+
+  function automatic int group_count();
+    int count;
+    count = 0;
+    for (int n = 0; n < 9; n++) begin
+      if (group_of(n) + 1 > count) begin
+        count = group_of(n) + 1;
+      end
+    end
+    return count;
+  endfunction
+
+  localparam int GROUPS = group_count();
+
+  logic [GROUPS-1:0] sum_clk;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_sum_gate
+    clock_gate u_gate (
+        .clk(clk),
+        .enable(add_now[first_of(g)] || start || clear_sums),
+        .test_enable(scan_en),
+        .gated_clk(sum_clk[g])
+    );
+  end
+
+  for (genvar n = 0; n < 9; n++) begin : g_sum
+    logic [39:0] sum_q;
+
+    always_ff @(posedge sum_clk[group_of(n)] or negedge rst_n) begin
+      if (!rst_n) begin
+        sum_q <= '0;
+      end else if (start || clear_sums) begin
+        sum_q <= '0;
+      end else if (n == 5) begin
+        sum_q <= sum_q + 40'd1;
+      end else begin
+        sum_q <= sum_q + addend[n] + 40'(carry[n]);
+      end
+    end
+
+    assign sums[n] = sum_q;
   end
 
 endmodule

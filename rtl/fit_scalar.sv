@@ -1,12 +1,13 @@
 // Scalar unit of the fit engine.
 // It runs short programs in floating point (20-bit mantissa, 10-bit exponent) that compose the
 // matrix, prepare each pass, solve the 3x3 system and form the results. One instruction issues a
-// cycle and writes its result three cycles later, with multiplies on shared multiplier 0, so an
+// cycle and writes its result four cycles later, with multiplies on shared multiplier 0, so an
 // instruction waits while a register it reads is still on its way. Stores go to the fixed registers
 // that the sweep and the passes read (matrix, offsets, tangent axes, radius and scale).
 module fit_scalar (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             scan_en,
     input  logic             start,
     input  logic [2:0]       program_select,
     output logic             done,
@@ -87,7 +88,7 @@ module fit_scalar (
 
   // Registers and operands
 
-  logic [15:0][29:0] register_q;
+  logic [15:0][29:0] registers;
   logic [19:0]       mantissa_a;
   logic [9:0]        exponent_a;
   logic [19:0]       mantissa_b;
@@ -95,7 +96,7 @@ module fit_scalar (
 
   always_comb begin
     if (source_a < 6'd16) begin
-      {mantissa_a, exponent_a} = register_q[source_a[3:0]];
+      {mantissa_a, exponent_a} = registers[source_a[3:0]];
     end else if (source_a < 6'd25) begin
       mantissa_a = attitude[source_a-6'd16];
       exponent_a = -10'sd18;
@@ -116,7 +117,7 @@ module fit_scalar (
   // The second operand is a register or the constant one. The programs keep other constants first.
   always_comb begin
     if (source_b < 6'd16) begin
-      {mantissa_b, exponent_b} = register_q[source_b[3:0]];
+      {mantissa_b, exponent_b} = registers[source_b[3:0]];
     end else begin
       {mantissa_b, exponent_b} = {20'h40000, -10'sd18};
     end
@@ -128,6 +129,8 @@ module fit_scalar (
   logic [3:0]  target_1_q;
   logic        write_2_q;
   logic [3:0]  target_2_q;
+  logic        write_3_q;
+  logic [3:0]  target_3_q;
   logic        reads_a;
   logic        reads_b;
   logic        wait_a;
@@ -138,8 +141,10 @@ module fit_scalar (
   assign reads_a = source_a < 6'd16 && op != OP_END && op != OP_LOAD && op != OP_EXPONENT_CLEAR &&
                    op != OP_SKIP && op != OP_CALL_RECIPROCAL && op != OP_CALL_RSQRT && op != OP_RETURN;
   assign reads_b = source_b < 6'd16 && (op == OP_MUL || op == OP_ADD || op == OP_SUB);
-  assign wait_a = (write_1_q && target_1_q == source_a[3:0]) || (write_2_q && target_2_q == source_a[3:0]);
-  assign wait_b = (write_1_q && target_1_q == source_b[3:0]) || (write_2_q && target_2_q == source_b[3:0]);
+  assign wait_a = (write_1_q && target_1_q == source_a[3:0]) || (write_2_q && target_2_q == source_a[3:0]) ||
+                  (write_3_q && target_3_q == source_a[3:0]);
+  assign wait_b = (write_1_q && target_1_q == source_b[3:0]) || (write_2_q && target_2_q == source_b[3:0]) ||
+                  (write_3_q && target_3_q == source_b[3:0]);
   assign stall = (reads_a && wait_a) || (reads_b && wait_b);
   assign issue = running_q && !ending_q && instruction_valid_q && !stall;
 
@@ -297,42 +302,42 @@ module fit_scalar (
       .k0(rsqrt_seed)
   );
 
-  // Alignment of the smaller operand
+  // Order of the operands by exponent
 
-  logic [44:0] aligned_a;
-  logic [44:0] aligned_b;
+  logic [44:0] larger;
+  logic [20:0] smaller;
   logic [11:0] sum_exponent;
   logic signed [10:0] exponent_difference;
   logic [5:0]  align_shift;
 
   always_comb begin
-    logic signed [44:0] wide_a;
-    logic signed [44:0] wide_b;
-    wide_a = 45'(signed'(mantissa_a)) <<< 23;
-    wide_b = 45'(signed'(mantissa_b)) <<< 23;
+    logic signed [20:0] narrow_a;
+    logic signed [20:0] narrow_b;
+    narrow_a = 21'(signed'(mantissa_a));
+    narrow_b = 21'(signed'(mantissa_b));
     if (op == OP_SUB) begin
-      wide_b = -wide_b;
+      narrow_b = -narrow_b;
     end
     exponent_difference = 11'(signed'(exponent_a)) - 11'(signed'(exponent_b));
     if (!exponent_difference[10]) begin
       align_shift = (exponent_difference > 11'sd44) ? 6'd44 : exponent_difference[5:0];
-      aligned_a = wide_a;
-      aligned_b = wide_b;
+      larger = 45'(narrow_a) <<< 23;
+      smaller = narrow_b;
       sum_exponent = 12'(signed'(exponent_a)) - 12'sd23;
     end else begin
       align_shift = (exponent_difference < -11'sd44) ? 6'd44 : 6'(-exponent_difference);
-      aligned_a = wide_b;
-      aligned_b = wide_a;
+      larger = 45'(narrow_b) <<< 23;
+      smaller = narrow_a;
       sum_exponent = 12'(signed'(exponent_b)) - 12'sd23;
     end
-    aligned_b = signed'(aligned_b) >>> align_shift;
   end
 
   // Execute: first stage
 
   logic        multiply_1_q;
   logic [44:0] addend_a_q;
-  logic [44:0] addend_b_q;
+  logic [20:0] smaller_q;
+  logic [5:0]  align_shift_q;
   logic [11:0] exponent_1_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -341,19 +346,24 @@ module fit_scalar (
       target_1_q <= '0;
       multiply_1_q <= 1'b0;
       addend_a_q <= '0;
-      addend_b_q <= '0;
+      smaller_q <= '0;
+      align_shift_q <= '0;
       exponent_1_q <= '0;
     end else begin
       write_1_q <= issue && (op == OP_MUL || op == OP_ADD || op == OP_SUB || op == OP_LOAD ||
                              op == OP_SEED_RECIPROCAL || op == OP_SEED_RSQRT);
       target_1_q <= target;
       multiply_1_q <= op == OP_MUL;
-      addend_b_q <= '0;
+      smaller_q <= '0;
+      align_shift_q <= align_shift;
       case (op)
-        OP_MUL: exponent_1_q <= 12'(signed'(exponent_a)) + 12'(signed'(exponent_b));
+        OP_MUL: begin
+          addend_a_q <= larger;
+          exponent_1_q <= 12'(signed'(exponent_a)) + 12'(signed'(exponent_b));
+        end
         OP_ADD, OP_SUB: begin
-          addend_a_q <= aligned_a;
-          addend_b_q <= aligned_b;
+          addend_a_q <= larger;
+          smaller_q <= smaller;
           exponent_1_q <= sum_exponent;
         end
         OP_LOAD: begin
@@ -375,43 +385,85 @@ module fit_scalar (
   assign multiplier_a = (issue && op == OP_MUL) ? mantissa_a : '0;
   assign multiplier_b = (issue && op == OP_MUL) ? mantissa_b : '0;
 
-  // Execute: second stage and write-back
+  // Execute: second stage, alignment
 
   logic        multiply_2_q;
-  logic [44:0] sum_q;
+  logic [44:0] addend_2_q;
+  logic [44:0] aligned_q;
   logic [11:0] exponent_2_q;
-  logic [19:0] result_mantissa;
-  logic [9:0]  result_exponent;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_2_q <= 1'b0;
       target_2_q <= '0;
       multiply_2_q <= 1'b0;
-      sum_q <= '0;
+      addend_2_q <= '0;
+      aligned_q <= '0;
       exponent_2_q <= '0;
     end else begin
       write_2_q <= write_1_q;
       target_2_q <= target_1_q;
       multiply_2_q <= multiply_1_q;
-      sum_q <= addend_a_q + addend_b_q;
+      addend_2_q <= addend_a_q;
+      aligned_q <= (45'(signed'(smaller_q)) <<< 23) >>> align_shift_q;
       exponent_2_q <= exponent_1_q;
     end
   end
 
+  // Execute: third stage, sum
+
+  logic        multiply_3_q;
+  logic [44:0] sum_q;
+  logic [11:0] exponent_3_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_3_q <= 1'b0;
+      target_3_q <= '0;
+      multiply_3_q <= 1'b0;
+      sum_q <= '0;
+      exponent_3_q <= '0;
+    end else begin
+      write_3_q <= write_2_q;
+      target_3_q <= target_2_q;
+      multiply_3_q <= multiply_2_q;
+      sum_q <= addend_2_q + aligned_q;
+      exponent_3_q <= exponent_2_q;
+    end
+  end
+
+  // Execute: fourth stage, rounding and write-back
+
+  logic [19:0] result_mantissa;
+  logic [9:0]  result_exponent;
+
   fit_normalizer u_normalizer (
-      .value(multiply_2_q ? 45'(signed'(product)) : sum_q),
-      .exponent(exponent_2_q),
+      .value(multiply_3_q ? 45'(signed'(product)) : sum_q),
+      .exponent(exponent_3_q),
       .mantissa(result_mantissa),
       .result_exponent(result_exponent)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      register_q <= '0;
-    end else if (write_2_q) begin
-      register_q[target_2_q] <= {result_mantissa, result_exponent};
+  for (genvar k = 0; k < 16; k++) begin : g_register
+    logic        register_clk;
+    logic [29:0] register_q;
+
+    clock_gate u_gate (
+        .clk(clk),
+        .enable(write_3_q && target_3_q == 4'(k)),
+        .test_enable(scan_en),
+        .gated_clk(register_clk)
+    );
+
+    always_ff @(posedge register_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        register_q <= '0;
+      end else begin
+        register_q <= {result_mantissa, result_exponent};
+      end
     end
+
+    assign registers[k] = register_q;
   end
 
   // Block exponent, scale and flags
@@ -504,7 +556,7 @@ module fit_scalar (
   end
 
   // The program has ended once the last write has left the pipeline.
-  assign done = running_q && ending_q && !write_1_q && !write_2_q && !store_q;
+  assign done = running_q && ending_q && !write_1_q && !write_2_q && !write_3_q && !store_q;
 
   logic signed [43:0] stored;
 
@@ -535,17 +587,48 @@ module fit_scalar (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fixed <= '0;
-      wide <= '0;
-    end else if (store_q) begin
-      if (store_wide_q) begin
-        wide[store_index_q] <= stored;
+  for (genvar k = 0; k < 6; k++) begin : g_fixed
+    logic        fixed_clk;
+    logic [31:0] fixed_q;
+
+    clock_gate u_gate (
+        .clk(clk),
+        .enable(store_q && !store_wide_q && store_index_q == 3'(k)),
+        .test_enable(scan_en),
+        .gated_clk(fixed_clk)
+    );
+
+    always_ff @(posedge fixed_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fixed_q <= '0;
       end else begin
-        fixed[store_index_q] <= stored[31:0];
+        fixed_q <= stored[31:0];
       end
     end
+
+    assign fixed[k] = fixed_q;
+  end
+
+  for (genvar k = 0; k < 3; k++) begin : g_wide
+    logic        wide_clk;
+    logic [43:0] wide_q;
+
+    clock_gate u_gate (
+        .clk(clk),
+        .enable(store_q && store_wide_q && store_index_q == 3'(k)),
+        .test_enable(scan_en),
+        .gated_clk(wide_clk)
+    );
+
+    always_ff @(posedge wide_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        wide_q <= '0;
+      end else begin
+        wide_q <= stored;
+      end
+    end
+
+    assign wide[k] = wide_q;
   end
 
 endmodule

@@ -9,6 +9,7 @@ module fit_sweep #(
 ) (
     input  logic                               clk,
     input  logic                               rst_n,
+    input  logic                               scan_en,
     input  logic                               start,
     output logic                               done,
     input  logic [5:0][19:0]                   matrix,
@@ -190,6 +191,10 @@ module fit_sweep #(
     return hot[modulo(time_of_point, PERIOD)];
   endfunction
 
+  function automatic logic emerging(input logic [PERIOD-1:0] hot, input int p);
+    return hot[modulo(slot_of(p) + LATENCY, PERIOD)];
+  endfunction
+
   // Reads
 
   logic       read_now;
@@ -216,15 +221,23 @@ module fit_sweep #(
   logic               word_valid;
   logic signed [17:0] a_q;
   logic signed [17:0] b_q;
+  logic               point_clk;
 
   assign word = read_parity_q[2] ? mem_read_data[127:91] : mem_read_data[63:27];
   assign word_valid = read_issued_q[2] & mem_read_valid[read_parity_q[2]] & word[63];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_point_gate (
+      .clk(clk),
+      .enable(at(slot_hot, -1)),
+      .test_enable(scan_en),
+      .gated_clk(point_clk)
+  );
+
+  always_ff @(posedge point_clk or negedge rst_n) begin
     if (!rst_n) begin
       a_q <= '0;
       b_q <= '0;
-    end else if (at(slot_hot, -1)) begin
+    end else begin
       a_q <= word[62:45];
       b_q <= word[44:27];
     end
@@ -235,7 +248,6 @@ module fit_sweep #(
   logic [PRODUCTS-1:0][19:0] request_a;
   logic [PRODUCTS-1:0][19:0] request_b;
   logic [PRODUCTS-1:0][39:0] result;
-  logic [PRODUCTS-1:0]       emerging;
 
   logic [R_STAGE:0][59:0]           line_of_sight;
   logic signed [19:0]               scaled_square_q;
@@ -277,30 +289,39 @@ module fit_sweep #(
     end
     for (int p = 0; p < PRODUCTS; p++) begin
       result[p] = product[p%N];
-      emerging[p] = at(slot_hot, slot_of(p) + LATENCY);
     end
   end
 
   // Line of sight before normalization
 
-  logic signed [2:0][44:0] sight_q;
+  logic signed [2:0][44:0] sight;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sight_q <= '0;
-    end else begin
-      for (int i = 0; i < 3; i++) begin
-        if (emerging[i]) begin
-          if (slot_of(3 + i) == slot_of(i)) begin
-            sight_q[i] <= 45'(signed'(offset[i])) + 45'(signed'(result[i])) + 45'(signed'(result[3+i]));
-          end else begin
-            sight_q[i] <= 45'(signed'(offset[i])) + 45'(signed'(result[i]));
-          end
-        end else if (emerging[3+i] && slot_of(3 + i) != slot_of(i)) begin
-          sight_q[i] <= sight_q[i] + 45'(signed'(result[3+i]));
+  for (genvar i = 0; i < 3; i++) begin : g_sight
+    logic               sight_clk;
+    logic signed [44:0] sight_q;
+
+    clock_gate u_gate (
+        .clk(clk),
+        .enable(emerging(slot_hot, i) || emerging(slot_hot, 3+i)),
+        .test_enable(scan_en),
+        .gated_clk(sight_clk)
+    );
+
+    always_ff @(posedge sight_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        sight_q <= '0;
+      end else if (emerging(slot_hot, i)) begin
+        if (slot_of(3 + i) == slot_of(i)) begin
+          sight_q <= 45'(signed'(offset[i])) + 45'(signed'(result[i])) + 45'(signed'(result[3+i]));
+        end else begin
+          sight_q <= 45'(signed'(offset[i])) + 45'(signed'(result[i]));
         end
+      end else begin
+        sight_q <= sight_q + 45'(signed'(result[3+i]));
       end
     end
+
+    assign sight[i] = sight_q;
   end
 
   // Normalize by the common count of leading sign bits, counted one cycle and applied the next
@@ -313,7 +334,7 @@ module fit_sweep #(
   always_comb begin
     sign_change = '0;
     for (int i = 0; i < 3; i++) begin
-      sign_change = sign_change | (sight_q[i][44:1] ^ sight_q[i][43:0]);
+      sign_change = sign_change | (sight[i][44:1] ^ sight[i][43:0]);
     end
     shift = 6'd44;
     for (int j = 0; j < 44; j++) begin
@@ -323,10 +344,11 @@ module fit_sweep #(
     end
   end
 
+  // Count every cycle, because the sums stay steady from the cycle before the normalization on.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       shift_q <= '0;
-    end else if (at(slot_hot, NORMALIZE_TIME - 1)) begin
+    end else begin
       shift_q <= shift;
     end
   end
@@ -335,7 +357,7 @@ module fit_sweep #(
   always_comb begin
     for (int i = 0; i < 3; i++) begin
       logic [20:0] top;
-      top = 21'((sight_q[i] << shift_q) >> 24);
+      top = 21'((sight[i] << shift_q) >> 24);
       if (top[20:1] == 20'h7FFFF) begin
         shifted[i] = 20'h7FFFF;
       end else begin
@@ -344,13 +366,21 @@ module fit_sweep #(
     end
   end
 
+  logic normalize_clk;
+
+  clock_gate u_normalize_gate (
+      .clk(clk),
+      .enable(at(slot_hot, NORMALIZE_TIME)),
+      .test_enable(scan_en),
+      .gated_clk(normalize_clk)
+  );
+
   fit_chain #(
       .WIDTH(60),
       .DEPTH(R_STAGE + 1)
   ) u_sight_chain (
-      .clk(clk),
+      .clk(normalize_clk),
       .rst_n(rst_n),
-      .enable(at(slot_hot, NORMALIZE_TIME)),
       .d({shifted[0], shifted[1], shifted[2]}),
       .q(line_of_sight)
   );
@@ -358,12 +388,20 @@ module fit_sweep #(
   // Squared length
 
   logic [40:0] square_sum_q;
+  logic        square_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_square_gate (
+      .clk(clk),
+      .enable(emerging(slot_hot, 6) || emerging(slot_hot, 8)),
+      .test_enable(scan_en),
+      .gated_clk(square_clk)
+  );
+
+  always_ff @(posedge square_clk or negedge rst_n) begin
     if (!rst_n) begin
       square_sum_q <= '0;
     end else begin
-      if (emerging[6]) begin
+      if (emerging(slot_hot, 6)) begin
         logic [40:0] sum;
         sum = 41'(result[6]);
         if (slot_of(7) == slot_of(6)) begin
@@ -373,7 +411,7 @@ module fit_sweep #(
           sum = sum + 41'(result[8]);
         end
         square_sum_q <= sum;
-      end else if (emerging[8]) begin
+      end else begin
         logic [40:0] sum;
         sum = square_sum_q + 41'(result[8]);
         if (slot_of(7) != slot_of(6)) begin
@@ -413,11 +451,20 @@ module fit_sweep #(
       .k0_square(seed_square)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic seed_clk;
+
+  clock_gate u_seed_gate (
+      .clk(clk),
+      .enable(at(slot_hot, SEED_TIME)),
+      .test_enable(scan_en),
+      .gated_clk(seed_clk)
+  );
+
+  always_ff @(posedge seed_clk or negedge rst_n) begin
     if (!rst_n) begin
       scaled_square_q <= '0;
       seed_square_q <= '0;
-    end else if (at(slot_hot, SEED_TIME)) begin
+    end else begin
       scaled_square_q <= scaled_square;
       seed_square_q <= {2'b00, seed_square};
     end
@@ -427,9 +474,8 @@ module fit_sweep #(
       .WIDTH(9),
       .DEPTH(K0_DEPTH)
   ) u_seed_chain (
-      .clk(clk),
+      .clk(seed_clk),
       .rst_n(rst_n),
-      .enable(at(slot_hot, SEED_TIME)),
       .d(seed),
       .q(k0)
   );
@@ -438,9 +484,8 @@ module fit_sweep #(
       .WIDTH(1),
       .DEPTH(SHORT_STAGE + 1)
   ) u_short_chain (
-      .clk(clk),
+      .clk(seed_clk),
       .rst_n(rst_n),
-      .enable(at(slot_hot, SEED_TIME)),
       .d(short_vector),
       .q(short_flag)
   );
@@ -449,9 +494,8 @@ module fit_sweep #(
       .WIDTH(1),
       .DEPTH(UPPER_STAGE + 1)
   ) u_upper_chain (
-      .clk(clk),
+      .clk(seed_clk),
       .rst_n(rst_n),
-      .enable(at(slot_hot, SEED_TIME)),
       .d(upper),
       .q(upper_flag)
   );
@@ -466,13 +510,21 @@ module fit_sweep #(
   assign correction_next = (residual > 41'sd524287) ? 20'h7FFFF :
                            (residual < -41'sd524288) ? 20'h80000 : residual[19:0];
 
+  logic correction_clk;
+
+  clock_gate u_correction_gate (
+      .clk(clk),
+      .enable(at(slot_hot, D_TIME)),
+      .test_enable(scan_en),
+      .gated_clk(correction_clk)
+  );
+
   fit_chain #(
       .WIDTH(20),
       .DEPTH(D_STAGE + 1)
   ) u_correction_chain (
-      .clk(clk),
+      .clk(correction_clk),
       .rst_n(rst_n),
-      .enable(at(slot_hot, D_TIME)),
       .d(correction_next),
       .q(correction)
   );
@@ -485,42 +537,70 @@ module fit_sweep #(
   assign scale_sum = 21'({k0[K0_Y_STAGE], 10'd0}) + 21'((41'(signed'(result[11])) + 41'sd16384) >>> 15);
   assign scale_next = (scale_sum > 21'sd524287) ? 20'sd524287 : scale_sum[19:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic polynomial_clk;
+  logic scale_clk;
+
+  clock_gate u_polynomial_gate (
+      .clk(clk),
+      .enable(at(slot_hot, P_TIME)),
+      .test_enable(scan_en),
+      .gated_clk(polynomial_clk)
+  );
+
+  clock_gate u_scale_gate (
+      .clk(clk),
+      .enable(at(slot_hot, Y_TIME)),
+      .test_enable(scan_en),
+      .gated_clk(scale_clk)
+  );
+
+  always_ff @(posedge polynomial_clk or negedge rst_n) begin
     if (!rst_n) begin
       polynomial_q <= '0;
+    end else begin
+      polynomial_q <= signed'(correction[D_STAGE]) + cubic;
+    end
+  end
+
+  always_ff @(posedge scale_clk or negedge rst_n) begin
+    if (!rst_n) begin
       scale_q <= '0;
     end else begin
-      if (at(slot_hot, P_TIME)) begin
-        polynomial_q <= signed'(correction[D_STAGE]) + cubic;
-      end
-      if (at(slot_hot, Y_TIME)) begin
-        scale_q <= scale_next;
-      end
+      scale_q <= scale_next;
     end
   end
 
   // Unit vector
 
-  logic signed [2:0][19:0] unit_q;
+  logic [2:0][19:0] unit;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      unit_q <= '0;
-    end else begin
-      for (int i = 0; i < 3; i++) begin
-        if (emerging[12+i]) begin
-          logic [40:0] rounded;
-          logic [20:0] window;
-          rounded = 41'(signed'(result[12+i])) + (short_flag[SHORT_STAGE] ? 41'd262144 : 41'd524288);
-          window = short_flag[SHORT_STAGE] ? 21'(rounded >> 19) : 21'(rounded >> 20);
-          if (window[20] != window[19]) begin
-            unit_q[i] <= window[20] ? 20'h80000 : 20'h7FFFF;
-          end else begin
-            unit_q[i] <= window[19:0];
-          end
-        end
+  for (genvar i = 0; i < 3; i++) begin : g_unit
+    logic        unit_clk;
+    logic [19:0] unit_q;
+    logic [40:0] rounded;
+    logic [20:0] window;
+
+    assign rounded = 41'(signed'(result[12+i])) + (short_flag[SHORT_STAGE] ? 41'd262144 : 41'd524288);
+    assign window = short_flag[SHORT_STAGE] ? 21'(rounded >> 19) : 21'(rounded >> 20);
+
+    clock_gate u_gate (
+        .clk(clk),
+        .enable(emerging(slot_hot, 12+i)),
+        .test_enable(scan_en),
+        .gated_clk(unit_clk)
+    );
+
+    always_ff @(posedge unit_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        unit_q <= '0;
+      end else if (window[20] != window[19]) begin
+        unit_q <= window[20] ? 20'h80000 : 20'h7FFFF;
+      end else begin
+        unit_q <= window[19:0];
       end
     end
+
+    assign unit[i] = unit_q;
   end
 
   // Write-back and point count
@@ -533,9 +613,8 @@ module fit_sweep #(
       .WIDTH(1),
       .DEPTH(VALID_STAGE + 1)
   ) u_valid_chain (
-      .clk(clk),
+      .clk(point_clk),
       .rst_n(rst_n),
-      .enable(at(slot_hot, -1)),
       .d(word_valid),
       .q(valid_flag)
   );
@@ -558,7 +637,7 @@ module fit_sweep #(
     end
   end
 
-  assign mem_write_data = {1'b1, 3'b000, unit_q[0], unit_q[1], unit_q[2]};
+  assign mem_write_data = {1'b1, 3'b000, unit[0], unit[1], unit[2]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -339,7 +339,12 @@ handled after the running fit, which never touches that buffer.
 
 The engine runs on its own clock gate, open from ``frame_end`` until the
 result has been taken and no other frame end is waiting. The capture
-registers have a second gate, open only in a capture cycle.
+registers have a second gate, open only in a capture cycle. Inside the
+engine every bank of registers that loads on one enable has a gate of its own
+in place of a hold multiplexer. These are the stage registers of the sweep and
+the passes, the accumulators that add in the same slot, each register of the
+scalar unit, each stored matrix, offset and result register, and the frame
+records of each buffer.
 
 Schedule
 --------
@@ -388,8 +393,10 @@ later it passes along a chain of such registers. A point's word is read four
 cycles before its first products and arrives one cycle before them. In the
 sweep a point's word is written back once its three components are ready, at
 a slot that no read of the same bank uses. The scalar unit uses multiplier 0
-while the sweep and the passes are idle, and writes each result three cycles
-after issue.
+while the sweep and the passes are idle. Its pipeline orders the operands of
+an addition in the issue cycle, aligns the smaller one in the next, adds in the
+third and rounds in the fourth, where a product arrives from its multiplier,
+so it writes each result four cycles after issue.
 
 Cycle budget
 ~~~~~~~~~~~~
@@ -397,7 +404,7 @@ Cycle budget
 Fit cycles are counted from ``frame_end`` to ``result_valid`` in the unit
 bench (case ``eight_passes``), with ``edge_done`` 300 cycles after
 ``frame_end``, eight passes and no convergence. The cycles above the streaming
-ones come to about 4,450 for every ``N``, about 555 a pass, and the prepare and
+ones come to about 5,600 for every ``N``, about 700 a pass, and the prepare and
 solve programs take most of them.
 
 .. list-table::
@@ -412,27 +419,27 @@ solve programs take most of them.
      - 8
      - 6
      - 57,644
-     - 62,137
+     - 63,304
    * - 3
      - 5
      - 4
      - 38,188
-     - 42,596
+     - 43,763
    * - 4
      - 4
      - 3
      - 28,972
-     - 33,421
+     - 34,588
    * - 5
      - 3
      - 3
      - 27,948
-     - 32,400
+     - 33,567
    * - 6
      - 3
      - 2
      - 19,756
-     - 24,184
+     - 25,351
 
 Three to six multipliers meet the 45,000 cycles of the requirement and two do
 not. Invalid words are not skipped, so the fit time does not depend on the
