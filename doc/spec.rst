@@ -108,6 +108,8 @@ each unit's section).
 
 .. include:: spec/control.rst
 
+.. include:: spec/scenes.rst
+
 Sizes and margins
 =================
 
