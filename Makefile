@@ -116,6 +116,8 @@ picture: $(FLOW)/placed.def
 # The flow's part of continuous integration: through global placement, then its checks
 check-flow: place check-constraints check-layout check-layout-fails equiv early
 
+include flow/backend.mk
+
 # Sign-off's checks of the design files and the testbench, then mutants once the testbench passes
 SIGNOFF_FUNCTION := lock,design,bench
 

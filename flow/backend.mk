@@ -1,13 +1,14 @@
-# Layout stages after placement: clock trees and repair, global routing, detailed routing, final files and GDS
-# Each stage reads the database that the stage before it left in BACKEND, and runs again only when the
-# content of its inputs changes.
+# Make rules of the layout stages after placement
+# A stage runs again only when the content of its inputs changes, as with the stamps of the placement.
 
 BACKEND ?= build/backend
 BACKEND_THREADS := 8
 MERGE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-# Detailed routing starts only from a global route without overflow whose setup slack is at least this.
-ROUTE_LEAST_SLACK := -0.4
+# Detailed routing starts only from a global route with no more congested places than this, and with
+# at least this setup slack.
+ROUTE_MOST_OVERFLOW ?= 0
+ROUTE_LEAST_SLACK ?= -0.4
 
 BACKEND_COMMON := $(COMMON_SCRIPTS) flow/backend_settings.tcl flow/stage_figures.tcl flow/sram_reports.tcl
 CTS_SCRIPTS := flow/cts.tcl flow/early_clock.tcl flow/clock_groups.tcl
@@ -35,7 +36,7 @@ $(BACKEND)/cts.inputs: $(FLOW)/placed.def $(FLOW_SDC) $(SDC_PARTS) $(BACKEND_COM
 
 $(BACKEND)/repaired.def: $(BACKEND)/cts.inputs
 	$(call run_stage,cts)
-	@grep '^early clock: round [0-9]* moved\|^hold repair\|^figures' $(BACKEND)/cts.log
+	@grep '^early clock: round [0-9]* made\|^hold repair\|^figures' $(BACKEND)/cts.log
 	@cat $(BACKEND)/cts_clock_groups.txt
 
 # Global routes, repair on them, and antennas
@@ -45,7 +46,8 @@ $(BACKEND)/global_route.inputs: $(BACKEND)/repaired.def $(BACKEND_COMMON) flow/g
 $(BACKEND)/global_route.def: $(BACKEND)/global_route.inputs
 	$(call run_stage,global_route)
 	@grep '^repair on the routes\|^global route\|^figures' $(BACKEND)/global_route.log
-	@awk '$$1 == "overflow" && $$2 > 0 {print "global route: overflow in " $$2 " places"; exit 1}' \
+	@tclsh flow/congestion_map.tcl $(BACKEND)/congestion.rpt 200
+	@awk '$$1 == "overflow" && $$2 > $(ROUTE_MOST_OVERFLOW) {print "global route: overflow in " $$2 " places"; exit 1}' \
 		$(BACKEND)/global_route.figures
 	@awk '$$1 == "setup_wns_slow" && $$2 < $(ROUTE_LEAST_SLACK) {print "global route: setup slack " $$2; exit 1}' \
 		$(BACKEND)/global_route.figures
@@ -70,7 +72,8 @@ $(BACKEND)/final.def: $(BACKEND)/finish.inputs
 # The DEF is read with the LEF files that the layout was made with, those of the flow's platform folder.
 LAYOUT_LEF_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 LAYOUT_LEFS := $(LAYOUT_LEF_DIR)/sg13g2_tech.lef $(LAYOUT_LEF_DIR)/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(LAYOUT_LEF_DIR)/$(macro).lef)
-CELL_LAYOUTS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
+CELL_LIBRARIES := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_LAYOUTS := $(CELL_LIBRARIES)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(CELL_LIBRARIES)/sg13g2_sram/gds/$(macro).gds)
 LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 
 $(BACKEND)/final.gds: $(BACKEND)/final.def flow/merge_gds.py

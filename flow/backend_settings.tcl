@@ -1,7 +1,8 @@
 # Layout settings of arundo after placement, by stage
 
 # Clock trees
-# The kit's fanout limit of 8 holds on clock nets too, so a leaf cluster takes at most 8 sinks.
+# The kit's fanout limit of 8 holds on clock nets too, so a leaf cluster takes at most 8 sinks, and a
+# tree net takes an early tap only below 8 loads.
 set clock_cluster_size 8
 set clock_max_skew 0.15
 
@@ -15,18 +16,24 @@ set early_pin_cell sg13g2_buf_4
 set early_delay_cell sg13g2_buf_2
 set early_delay_step 0.1
 set early_tap_reach 1000.0
-# Drive resistance of the tap cells in kohm at the slow corner, for the delay of their wire
+# The delay of a tap cell's wire is foreseen from the cell's drive at the slow corner and the platform's
+# signal wire values, in kohm and pF a micron.
 set early_drive_resistance 0.4
-set early_clock_rounds 3
+set early_wire_resistance 2.07e-3
+set early_wire_capacitance 1.73e-4
+set early_clock_rounds 4
 
 # Repair after the tree
-# Hold into the SRAMs needs about 0.1 ns in hand on this kit, so every end gets that margin.
+# Hold into the SRAMs needs about 0.1 ns in hand on this kit. Every end gets that margin, which also
+# covers the fast-corner hold that routing and extraction take off the global-route estimate (0.07 ns).
 set setup_margin 0.0
 set hold_margin 0.1
-set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set hold_delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 # Global routing
-# Metal2 keeps most of its room for pin access and Metal3 half of it, which shortens detailed routing.
+# Metal2 keeps a third of its room for pin access and the other layers a little. The macro spine leaves
+# north-south routes only the west margin, the gaps between macros and the east end, and reserves of
+# 0.65 and 0.5 on Metal2 and Metal3 overflowed in thousands of places there.
 set layer_adjustments {Metal2 0.3 Metal3 0.15 Metal4 0.05 Metal5 0.1}
 
 # Antennas

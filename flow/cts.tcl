@@ -1,4 +1,4 @@
-# Clock trees of arundo, the macros' early clock, and timing repair behind the trees
+# Clock tree stage of arundo
 source flow/settings.tcl
 source flow/views.tcl
 source flow/queries.tcl
@@ -39,10 +39,9 @@ estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
 
 # Early taps
-# Each macro gets a cell on a tree net early enough to put the macro the set time ahead of the registers
-# that launch into it: a buffer on an upright net, an inverter on an inverted one. That cell stands at the
-# net's nearest pin, so the tree carries only its input, and drives the wire to a buffer beside the macro's
-# clock pin or the gate in front of it, which keeps the edge at the macro sharp.
+# Each macro takes its clock from a tree net early enough to put it the set time ahead of the registers
+# that launch into it, through a buffer (an inverter on an inverted net) at that net's nearest pin, so
+# the tree carries one more input only. A second buffer beside the macro's clock pin keeps its edge sharp.
 estimate_parasitics -placement
 set taps {}
 dict for {net inverted} [tree_nets $core_clock] {
@@ -73,16 +72,29 @@ dict for {name sink} $early_sinks {
 }
 
 # Delay beside the macros
-# Where a macro's clock still comes early by more than the tolerance, buffers go in front of its pin
-# buffer, as many as the gap takes. They stand beside the macro, so no other macro's clock moves.
+# Where a macro's clock is still early by over half a buffer, buffers go in front of its pin buffer, so no
+# other macro's clock moves. Where it is late, the tap moves to an earlier net.
 for {set round 1} {$round <= $early_clock_rounds} {incr round} {
     estimate_parasitics -placement
     set added 0
     dict for {name parts} $early_parts {
         lassign $parts unit target x y chain
         set arrival [clock_arrival $name/A_CLK slow]
-        puts [format "early clock: round %d %-22s target %.3f arrival %.3f, %d delay buffers" \
-            $round $name $target $arrival $chain]
+        set tap_cell [$block findInst early_tap_$unit]
+        set tap [[$tap_cell findITerm A] getNet]
+        set wire [lindex [nearest_pin $tap $x $y] 0]
+        puts [format "early clock: round %d %-22s target %.3f arrival %.3f, tap %s, %.0f um, %d delay buffers" \
+            $round $name $target $arrival [$tap getName] $wire $chain]
+        if {$arrival - $target > $early_delay_step / 2} {
+            set delay [expr {$arrival - [lindex [dict get $taps $tap] 0] - [wire_delay $wire]}]
+            lassign [best_tap $taps $x $y $target $delay] earlier tap_x tap_y
+            if {$earlier ne $tap} {
+                put_clock_cell [lindex $tap_masters [lindex [dict get $taps $earlier] 1]] early_tap_$unit \
+                    $tap_x $tap_y $earlier [$block findNet early_tap_$unit]
+                incr added
+            }
+            continue
+        }
         set count [expr {round(($target - $arrival) / $early_delay_step)}]
         for {set i 0} {$i < $count} {incr i} {
             incr chain
@@ -96,7 +108,7 @@ for {set round 1} {$round <= $early_clock_rounds} {incr round} {
         }
         dict set early_parts $name [list $unit $target $x $y $chain]
     }
-    puts "early clock: round $round added $added delay buffers"
+    puts "early clock: round $round made $added changes"
     if {!$added} {
         break
     }
@@ -135,9 +147,9 @@ repair_timing -setup -setup_margin $setup_margin
 # Hold repair at both corners
 # Delay cells are free for hold repair alone, because one of them replaces a string of buffers.
 set cells_before [llength [$block getInsts]]
-unset_dont_use $hold_cells
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_cells
+set_dont_use $hold_delay_cells
 set hold_cells_added [expr {[llength [$block getInsts]] - $cells_before}]
 puts "hold repair: $hold_cells_added cells"
 

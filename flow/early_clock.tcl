@@ -98,37 +98,36 @@ proc nearest_pin {net x y} {
     return $best
 }
 
-# Delay of the tap cell's wire, in ns for a length in microns: the cell's drive and the wire's own RC
-# from the wire values of the platform
+# Delay in ns of the tap cell's wire, for a length in microns
 proc wire_delay {length} {
-    global early_drive_resistance
-    set resistance 2.07e-3
-    set capacitance 1.73e-4
-    expr {$early_drive_resistance * $capacitance * $length + 0.5 * $resistance * $capacitance * $length * $length}
+    global early_drive_resistance early_wire_resistance early_wire_capacitance
+    set load [expr {$early_wire_capacitance * $length}]
+    expr {$early_drive_resistance * $load + 0.5 * $early_wire_resistance * $length * $load}
 }
 
-# Tree net that reaches the sink no later than the target, foreseen with a cell beside the net's nearest
-# pin and its wire to the sink, and comes closest to it; a micron of wire counts as 0.2 ps, so a near net
-# wins over a far one. Returns {net x y} with the cell's place.
+# Tree net below the fanout limit whose foreseen arrival at the sink, through a cell at the net's nearest
+# pin, comes closest to the target without passing it; a micron of wire counts as 0.2 ps, so a near net
+# wins over a far one. Where every net in reach comes late, the least late one. Returns {net x y}, with
+# the cell's place.
 proc best_tap {taps x y target delay} {
-    global early_tap_reach
+    global early_tap_reach clock_cluster_size
     set best ""
     set best_cost inf
     dict for {net tap} $taps {
-        set arrival [lindex $tap 0]
+        set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
         lassign [nearest_pin $net $x $y] distance pin_x pin_y
-        set room [expr {$target - $arrival - $delay - [wire_delay $distance]}]
-        if {$distance > $early_tap_reach || $room < 0} {
+        if {$loads >= $clock_cluster_size || $distance > $early_tap_reach} {
             continue
         }
-        set cost [expr {$room + 0.0002 * $distance}]
+        set room [expr {$target - [lindex $tap 0] - $delay - [wire_delay $distance]}]
+        set cost [expr {$room >= 0 ? $room + 0.0002 * $distance : 1000.0 - $room}]
         if {$cost < $best_cost} {
             set best [list $net $pin_x $pin_y]
             set best_cost $cost
         }
     }
     if {$best eq ""} {
-        error "early clock: no tree net within $early_tap_reach um of ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) is early enough"
+        error "early clock: no tree net within $early_tap_reach um of ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])"
     }
     return $best
 }

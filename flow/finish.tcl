@@ -1,4 +1,4 @@
-# Final layout of arundo: checks, final files, and timing on extracted wires
+# Final files of arundo
 source flow/settings.tcl
 source flow/views.tcl
 source flow/queries.tcl

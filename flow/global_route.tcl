@@ -1,4 +1,4 @@
-# Global routing of arundo, timing repair on the routes, and antenna repair
+# Global routing stage of arundo
 source flow/settings.tcl
 source flow/views.tcl
 source flow/queries.tcl
@@ -26,7 +26,6 @@ report_tns -digits 3
 report_worst_slack -min -digits 3
 
 # Repair on the routes
-# Each repair changes cells, so the routes of the nets that it touched are updated at its end.
 set cells_before [llength [$block getInsts]]
 global_route -start_incremental
 repair_design
@@ -36,9 +35,9 @@ estimate_parasitics -global_routing
 
 set hold_before [llength [$block getInsts]]
 global_route -start_incremental
-unset_dont_use $hold_cells
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_cells
+set_dont_use $hold_delay_cells
 global_route -end_incremental
 estimate_parasitics -global_routing
 set hold_cells_added [expr {[llength [$block getInsts]] - $hold_before}]
@@ -50,8 +49,7 @@ repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
 check_placement
 
 # Overflow
-# The route was allowed to end with overflow, so that the layout and its congestion can be looked at;
-# the count comes from the report, and detailed routing does not start while it is above zero.
+# The route may end with overflow, so that its congestion can be looked at; make stops there.
 set overflow 0
 set congestion [open $out_dir/congestion.rpt]
 foreach line [split [read $congestion] \n] {
@@ -71,6 +69,5 @@ puts [sram_pin_summary]
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -format end > $out_dir/global_route_setup_ends.txt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $out_dir/global_route_setup_paths.txt
 
-write_guides $out_dir/global_route.guides
 write_db $out_dir/global_route.odb
 write_def $out_dir/global_route.def

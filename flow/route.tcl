@@ -1,4 +1,4 @@
-# Detailed routing of arundo, with the rows filled first
+# Detailed routing stage of arundo
 source flow/settings.tcl
 source flow/views.tcl
 source flow/queries.tcl
@@ -7,7 +7,6 @@ source flow/stage_figures.tcl
 set out_dir $::env(BACKEND_DIR)
 
 read_db $out_dir/global_route.odb
-read_guides $out_dir/global_route.guides
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source flow/parasitics.tcl
@@ -19,6 +18,7 @@ global_connect
 check_placement
 
 # Detailed routes
+file delete -force $out_dir/route_drc.rpt
 detailed_route -output_drc $out_dir/route_drc.rpt -verbose 1
 
 # Routed figures

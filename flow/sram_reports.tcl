@@ -1,5 +1,7 @@
-# Timing at the SRAM pins: hold into every address, data and enable pin at both corners, and setup
-# behind every read data pin at the slow corner, one line an end, the worst path of each macro in full
+# Timing reports at the SRAM pins
+
+# Hold into every address, data and enable pin at both corners and setup behind every read data pin,
+# one line an end and the worst path of each macro in full
 
 proc report_sram_pins {file_name} {
     set report [open $file_name w]

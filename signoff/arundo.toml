@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/arundo.v"
-def = "build/flow/final/arundo.def"
-gds = "build/flow/final/arundo.gds"
+def = "build/backend/final.def"
+gds = "build/backend/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
