@@ -1,1 +1,55 @@
-.. This part is completed from the first synthesis and floorplan.
+Fit budget
+----------
+
+The fit time is counted from the last beat of a frame to the end of its
+last pass, with every scan hit and all eight passes. With ``N``
+multipliers a point costs ``ceil(15/N)`` cycles in the preparation sweep
+and ``ceil(12/N)`` in a pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles at N = 4
+   * - drain until the last candidate is written (cap)
+     - 300
+   * - preparation sweep, 1,024 x 4
+     - 4,096
+   * - eight passes, 8 x (1,024 x 3 + at most 450 for the solve and drain)
+     - 28,176
+   * - total, against 45,000 required
+     - 32,572
+
+The 12,400 cycles left over hold revision B's added latency. With three
+multipliers the passes cost 4 cycles a point and the total is 40,764. Two
+multipliers give 8 + 6 cycles a point and 61,732 cycles, which misses.
+
+Queue depth
+-----------
+
+A bank retires a candidate every other cycle while a limb that stays in one
+row feeds its parity a candidate every cycle. A limb of curvature radius
+``R`` stays within one row for about ``2 sqrt(2R)`` pixels, which is
+``sqrt(2R)`` beats, half of them on each parity. The queue therefore grows
+by one entry every two beats of the run and needs ``sqrt(2R)/2`` entries.
+At ``R`` = 2,048 px that is 32, the queue's depth. A straight horizon along a
+row needs 256 entries a parity, so its candidates beyond the queue are
+dropped and counted.
+
+SRAM timing
+-----------
+
+At the slow corner the clock-to-``A_DOUT`` delay is 6.42 ns on the 512 x 64
+macros, 5.22 ns on the 256 x 64 and 5.32 ns on the 256 x 48. The period
+less 0.25 ns of uncertainty and 5% late derate on the macro leaves about
+1.2 ns on the 512 x 64 for the wire and the capture flop's setup, so every
+``A_DOUT`` goes straight into a flop placed at the pins.
+
+The inputs need large hold times (``A_DIN`` 1.05 to 1.08 ns, ``A_ADDR``
+0.85 ns at the slow corner), and a launching flop gives about 0.35 ns. The
+macros are therefore clocked from a tap about 0.8 ns ahead of the flops.
+Hold then meets at the slow corner with a margin of about 0.1 ns, the read
+path gains the same 0.8 ns (2.0 ns for the wire and setup on the
+512 x 64), and input setup, which is negative at the macro (about
+-0.7 ns), keeps more than 4 ns. At the fast corner ``A_MEN`` hold (up to
+0.67 ns) still needs delay cells.

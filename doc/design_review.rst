@@ -1,0 +1,141 @@
+=======================
+Arundo-RNP design review
+=======================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second reading of the plan against the
+requirements followed. Each row gives the failing case that was shown, its
+severity, the fix now in the design (or the reason for none) and the test or
+run that covers it. Rows R1 to R10 come from the first review, S1 to S5 from
+the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The fit budget counted from the first pass. From the last beat, with both
+       queues full and the matrix composed after the frame, eight passes at five
+       cycles a point overran 45,000 cycles.
+     - high
+     - The matrix is composed while the pipeline drains. A preparation sweep
+       normalizes each line of sight (4 cycles a point), and a pass then costs
+       3 cycles a point. Budget 32,572 cycles with four multipliers.
+     - bench run ``workload`` (``FIGURE fit_cycles``); the model's product count
+       in *Fit engine*
+   * - R2
+     - A limb that stays in one row feeds each parity one candidate a cycle while
+       its bank retires one every other cycle. A 16-entry queue dropped points at
+       the apex of a 1,000 px limb.
+     - high
+     - 32-entry queues of scan, key and perpendicular coordinate, lossless up to
+       a 2,048 px radius. Longer runs are dropped and counted.
+     - bench runs ``limb2048`` and ``horizon``
+   * - R3
+     - SRAM input hold (``A_DIN`` 1.05 ns, ``A_ADDR`` 0.85 ns at the slow corner)
+       failed by about 0.7 ns on some 650 pins with a balanced tree.
+     - high
+     - The macros are clocked about 0.8 ns early and their ``A_DOUT`` capture
+       flops stay on the normal tree. Delay cells take the rest at the fast corner.
+     - hold reports to every ``A_DIN``, ``A_ADDR`` and ``A_MEN`` pin after the
+       clock tree (not yet run)
+   * - R4
+     - The link strip was too small for its logic, and the standing star list
+       faced its pins to the die edge.
+     - high
+     - A 270 um strip, with ``u_sl`` at R270 against the east edge and its pins
+       west.
+     - floorplan check script; placement density report
+   * - R5
+     - The fit engine's region came to 54 to 67% local density around its
+       one-cycle accumulator loops.
+     - medium
+     - The spine's rows are swapped so the gap opens to the south band, and every
+       region has a density cap, the fit engine's at 52%.
+     - placement density report and congestion map
+   * - R6
+     - Gating the fit engine while a frame fills, or a bank while its buffer is
+       fitted, stops both in back-to-back streaming.
+     - high
+     - Gates follow activity. The fit engine runs from the frame's last beat until
+       its results are handed over, and a bank's port registers whenever an
+       access is pending.
+     - bench run ``workload``; assertion in ``edge_bank``
+   * - R7
+     - A noisy lit surface gives a 3x3 maximum on one pixel in nine and fills the
+       star list before the real stars below it.
+     - high
+     - A star also needs its four corner pixels below a background threshold.
+     - bench run ``stars_lit`` against the scene's true stars
+   * - R8
+     - A short second packet of a staged type overwrote part of the staged
+       values, so a direction that neither packet sent was applied.
+     - medium
+     - Payloads go into a holding buffer and reach staging only at the exact
+       length.
+     - bench run ``config``
+   * - R9
+     - A core reset alone let the link port accept words into a FIFO that the
+       reset empties, and a payload word was later taken as a header.
+     - high
+     - The core reset holds ``s_cfg_tready`` low through the link-side
+       synchronizer and the rest of a cut packet is dropped at the port.
+     - bench runs ``reset_core`` and ``reset_both``
+   * - R10
+     - Back-pressure or an early start of frame let a frame refill a store that
+       was still being fitted or read out.
+     - medium
+     - Owned flags on each edge buffer and star-list half. A frame that needs an
+       owned store is dropped and counted, and a cut frame's buffer is swept.
+     - bench runs ``backpressure`` and ``framing``
+   * - S1
+     - With frames back to back, frame N's last beats are still in the pipeline
+       when frame N+1's configuration becomes active, and a fit that copies its
+       parameters when its clock starts uses frame N+1's attitude.
+     - high
+     - Every stage takes its parameters when the start-of-frame marker reaches
+       it. The fit engine captures its parameters at the frame's last beat and is
+       clocked from then on.
+     - bench run ``workload`` (configuration changed between the frames)
+   * - S2
+     - After a core reset the parser dropped words up to the next
+       ``s_cfg_tlast`` even when no packet had been cut, so the first valid
+       packet was lost without an error.
+     - high
+     - A packet-open flag at the port, reset only by ``rst_link_n``, decides
+       whether anything is dropped, and the dropping happens at the port.
+     - bench run ``reset_core``
+   * - S3
+     - With the sun along the rows, surface texture filled one queue before the
+       limb point at the end of the row arrived, so the limb was dropped.
+     - medium
+     - A candidate with the same scan as the newest queue entry is merged into
+       it, keeping the one nearer the dark side, even when the queue is full.
+     - bench run ``texture``
+   * - S4
+     - Each reset cleared flops of the other domain asynchronously while that
+       domain was running, so staging could load a mixture of old and new values.
+     - high
+     - Each reset reaches the other domain through a two-stage synchronizer and
+       acts there as a synchronous clear, and the FIFOs block their outputs
+       until the cleared pointers have arrived.
+     - bench runs ``reset_core``, ``reset_link`` and ``reset_both``; crossing check
+   * - S5
+     - A core reset pulled ``m_res_tvalid`` low while a word was on offer,
+       breaking AXI4-Stream.
+     - high
+     - The offered word and a packet-open flag sit in link registers that only
+       ``rst_link_n`` resets. The word stays until accepted, then the abort word
+       closes the packet.
+     - bench run ``reset_core`` (protocol checker on ``m_res``)
+   * - N1
+     - At five and six multipliers the sweep costs the same cycles a point, so the
+       fit time does not scale exactly with the count.
+     - note
+     - No change. Three to six multipliers meet the fit time.
+     - none needed
