@@ -50,6 +50,16 @@ module fit_pass #(
     return value - divisor * floor_div(value, divisor);
   endfunction
 
+  // Slot of a point's time, and the slot in which product p leaves its multiplier. Both take constants
+  // only, so that the simulator folds them instead of dividing at every step.
+  function automatic int time_slot(input int time_of_point);
+    return modulo(time_of_point, PERIOD);
+  endfunction
+
+  function automatic int emerging_slot(input int p);
+    return modulo(slot_of(p) + LATENCY, PERIOD);
+  endfunction
+
   function automatic int group_start(input int loaded, input int first, input int last);
     int period_start;
     period_start = PERIOD * floor_div(loaded + PERIOD - first, PERIOD);
@@ -136,14 +146,6 @@ module fit_pass #(
 
   assign done = last_slot && 32'(period_q) == LAST_PERIOD;
 
-  function automatic logic at(input logic [PERIOD-1:0] hot, input int time_of_point);
-    return hot[modulo(time_of_point, PERIOD)];
-  endfunction
-
-  function automatic logic emerging(input logic [PERIOD-1:0] hot, input int p);
-    return hot[modulo(slot_of(p) + LATENCY, PERIOD)];
-  endfunction
-
   // Reads, and on the last pass a zero written right behind each read
 
   logic       read_now;
@@ -153,7 +155,7 @@ module fit_pass #(
   logic [2:0] read_issued_q;
   logic [2:0] read_parity_q;
 
-  assign read_now = at(slot_hot, -4) && period_q < 11'd1024;
+  assign read_now = slot_hot[time_slot(-4)] && period_q < 11'd1024;
   assign read_scan = period_q[9:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -199,7 +201,7 @@ module fit_pass #(
 
   clock_gate u_point_gate (
       .clk(clk),
-      .enable(at(slot_hot, -1)),
+      .enable(slot_hot[time_slot(-1)]),
       .test_enable(scan_en),
       .gated_clk(point_clk)
   );
@@ -289,7 +291,7 @@ module fit_pass #(
 
     clock_gate u_gate (
         .clk(clk),
-        .enable(emerging(slot_hot, 3*axis) || emerging(slot_hot, 3*axis+2)),
+        .enable(slot_hot[emerging_slot(3*axis)] || slot_hot[emerging_slot(3*axis+2)]),
         .test_enable(scan_en),
         .gated_clk(projection_clk)
     );
@@ -297,7 +299,7 @@ module fit_pass #(
     always_ff @(posedge projection_clk or negedge rst_n) begin
       if (!rst_n) begin
         projection_q <= '0;
-      end else if (emerging(slot_hot, 3*axis)) begin
+      end else if (slot_hot[emerging_slot(3*axis)]) begin
         projection_q <= first_sum;
       end else begin
         projection_q <= second_sum;
@@ -335,7 +337,7 @@ module fit_pass #(
 
   clock_gate u_plane_gate (
       .clk(clk),
-      .enable(at(slot_hot, PLANE_TIME)),
+      .enable(slot_hot[time_slot(PLANE_TIME)]),
       .test_enable(scan_en),
       .gated_clk(plane_clk)
   );
@@ -361,7 +363,7 @@ module fit_pass #(
 
   clock_gate u_distance_gate (
       .clk(clk),
-      .enable(emerging(slot_hot, 6) || emerging(slot_hot, 8)),
+      .enable(slot_hot[emerging_slot(6)] || slot_hot[emerging_slot(8)]),
       .test_enable(scan_en),
       .gated_clk(distance_clk)
   );
@@ -369,7 +371,7 @@ module fit_pass #(
   always_ff @(posedge distance_clk or negedge rst_n) begin
     if (!rst_n) begin
       distance_q <= '0;
-    end else if (emerging(slot_hot, 6)) begin
+    end else if (slot_hot[emerging_slot(6)]) begin
       if (slot_of(8) == slot_of(6)) begin
         distance_q <= 42'(signed'(result[6])) - 42'(signed'(radius_squared)) + 42'(signed'(result[8]));
       end else begin
@@ -395,7 +397,7 @@ module fit_pass #(
 
   clock_gate u_residual_gate (
       .clk(clk),
-      .enable(at(slot_hot, RESIDUAL_TIME)),
+      .enable(slot_hot[time_slot(RESIDUAL_TIME)]),
       .test_enable(scan_en),
       .gated_clk(residual_clk)
   );
@@ -419,27 +421,27 @@ module fit_pass #(
     add_now = '0;
     addend = '0;
     carry = '0;
-    add_now[0] = emerging(slot_hot, 6);
+    add_now[0] = slot_hot[emerging_slot(6)];
     addend[0] = 40'(signed'(result[6][39:9]));
     carry[0] = result[6][8];
-    add_now[1] = emerging(slot_hot, 7);
+    add_now[1] = slot_hot[emerging_slot(7)];
     addend[1] = 40'(signed'(result[7][39:9]));
     carry[1] = result[7][8];
-    add_now[3] = emerging(slot_hot, 8);
+    add_now[3] = slot_hot[emerging_slot(8)];
     addend[3] = 40'(signed'(result[8][39:9]));
     carry[3] = result[8][8];
-    add_now[2] = at(slot_hot, PLANE_TIME + 1);
+    add_now[2] = slot_hot[time_slot(PLANE_TIME + 1)];
     addend[2] = 40'(signed'(plane[0][39:20]));
-    add_now[4] = at(slot_hot, PLANE_TIME + 1);
+    add_now[4] = slot_hot[time_slot(PLANE_TIME + 1)];
     addend[4] = 40'(signed'(plane[0][19:0]));
-    add_now[5] = at(slot_hot, RESIDUAL_TIME) && residual_valid;
-    add_now[6] = emerging(slot_hot, 9);
+    add_now[5] = slot_hot[time_slot(RESIDUAL_TIME)] && residual_valid;
+    add_now[6] = slot_hot[emerging_slot(9)];
     addend[6] = 40'(signed'(result[9][39:9]));
     carry[6] = result[9][8];
-    add_now[7] = emerging(slot_hot, 10);
+    add_now[7] = slot_hot[emerging_slot(10)];
     addend[7] = 40'(signed'(result[10][39:9]));
     carry[7] = result[10][8];
-    add_now[8] = at(slot_hot, RESIDUAL_TIME) && residual_valid;
+    add_now[8] = slot_hot[time_slot(RESIDUAL_TIME)] && residual_valid;
     addend[8] = 40'(signed'(residual_next));
   end
 
@@ -500,18 +502,22 @@ module fit_pass #(
   logic [GROUPS-1:0] sum_clk;
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_sum_gate
+    localparam int FIRST = first_of(g);
+
     clock_gate u_gate (
         .clk(clk),
-        .enable(add_now[first_of(g)] || start || clear_sums),
+        .enable(add_now[FIRST] || start || clear_sums),
         .test_enable(scan_en),
         .gated_clk(sum_clk[g])
     );
   end
 
   for (genvar n = 0; n < 9; n++) begin : g_sum
+    localparam int GROUP = group_of(n);
+
     logic [39:0] sum_q;
 
-    always_ff @(posedge sum_clk[group_of(n)] or negedge rst_n) begin
+    always_ff @(posedge sum_clk[GROUP] or negedge rst_n) begin
       if (!rst_n) begin
         sum_q <= '0;
       end else if (start || clear_sums) begin

@@ -49,6 +49,16 @@ module fit_sweep #(
     return value - divisor * floor_div(value, divisor);
   endfunction
 
+  // Slot of a point's time, and the slot in which product p leaves its multiplier. Both take constants
+  // only, so that the simulator folds them instead of dividing at every step.
+  function automatic int time_slot(input int time_of_point);
+    return modulo(time_of_point, PERIOD);
+  endfunction
+
+  function automatic int emerging_slot(input int p);
+    return modulo(slot_of(p) + LATENCY, PERIOD);
+  endfunction
+
   // Start of the period whose slots first..last lie in [loaded + 1, loaded + PERIOD]
   function automatic int group_start(input int loaded, input int first, input int last);
     int period_start;
@@ -187,14 +197,6 @@ module fit_sweep #(
 
   assign done = last_slot && 32'(period_q) == LAST_PERIOD;
 
-  function automatic logic at(input logic [PERIOD-1:0] hot, input int time_of_point);
-    return hot[modulo(time_of_point, PERIOD)];
-  endfunction
-
-  function automatic logic emerging(input logic [PERIOD-1:0] hot, input int p);
-    return hot[modulo(slot_of(p) + LATENCY, PERIOD)];
-  endfunction
-
   // Reads
 
   logic       read_now;
@@ -202,7 +204,7 @@ module fit_sweep #(
   logic [2:0] read_issued_q;
   logic [2:0] read_parity_q;
 
-  assign read_now = at(slot_hot, -4) && period_q < 11'd1024;
+  assign read_now = slot_hot[time_slot(-4)] && period_q < 11'd1024;
   assign read_scan = period_q[9:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -228,7 +230,7 @@ module fit_sweep #(
 
   clock_gate u_point_gate (
       .clk(clk),
-      .enable(at(slot_hot, -1)),
+      .enable(slot_hot[time_slot(-1)]),
       .test_enable(scan_en),
       .gated_clk(point_clk)
   );
@@ -302,7 +304,7 @@ module fit_sweep #(
 
     clock_gate u_gate (
         .clk(clk),
-        .enable(emerging(slot_hot, i) || emerging(slot_hot, 3+i)),
+        .enable(slot_hot[emerging_slot(i)] || slot_hot[emerging_slot(3+i)]),
         .test_enable(scan_en),
         .gated_clk(sight_clk)
     );
@@ -310,7 +312,7 @@ module fit_sweep #(
     always_ff @(posedge sight_clk or negedge rst_n) begin
       if (!rst_n) begin
         sight_q <= '0;
-      end else if (emerging(slot_hot, i)) begin
+      end else if (slot_hot[emerging_slot(i)]) begin
         if (slot_of(3 + i) == slot_of(i)) begin
           sight_q <= 45'(signed'(offset[i])) + 45'(signed'(result[i])) + 45'(signed'(result[3+i]));
         end else begin
@@ -370,7 +372,7 @@ module fit_sweep #(
 
   clock_gate u_normalize_gate (
       .clk(clk),
-      .enable(at(slot_hot, NORMALIZE_TIME)),
+      .enable(slot_hot[time_slot(NORMALIZE_TIME)]),
       .test_enable(scan_en),
       .gated_clk(normalize_clk)
   );
@@ -392,7 +394,7 @@ module fit_sweep #(
 
   clock_gate u_square_gate (
       .clk(clk),
-      .enable(emerging(slot_hot, 6) || emerging(slot_hot, 8)),
+      .enable(slot_hot[emerging_slot(6)] || slot_hot[emerging_slot(8)]),
       .test_enable(scan_en),
       .gated_clk(square_clk)
   );
@@ -401,7 +403,7 @@ module fit_sweep #(
     if (!rst_n) begin
       square_sum_q <= '0;
     end else begin
-      if (emerging(slot_hot, 6)) begin
+      if (slot_hot[emerging_slot(6)]) begin
         logic [40:0] sum;
         sum = 41'(result[6]);
         if (slot_of(7) == slot_of(6)) begin
@@ -455,7 +457,7 @@ module fit_sweep #(
 
   clock_gate u_seed_gate (
       .clk(clk),
-      .enable(at(slot_hot, SEED_TIME)),
+      .enable(slot_hot[time_slot(SEED_TIME)]),
       .test_enable(scan_en),
       .gated_clk(seed_clk)
   );
@@ -514,7 +516,7 @@ module fit_sweep #(
 
   clock_gate u_correction_gate (
       .clk(clk),
-      .enable(at(slot_hot, D_TIME)),
+      .enable(slot_hot[time_slot(D_TIME)]),
       .test_enable(scan_en),
       .gated_clk(correction_clk)
   );
@@ -542,14 +544,14 @@ module fit_sweep #(
 
   clock_gate u_polynomial_gate (
       .clk(clk),
-      .enable(at(slot_hot, P_TIME)),
+      .enable(slot_hot[time_slot(P_TIME)]),
       .test_enable(scan_en),
       .gated_clk(polynomial_clk)
   );
 
   clock_gate u_scale_gate (
       .clk(clk),
-      .enable(at(slot_hot, Y_TIME)),
+      .enable(slot_hot[time_slot(Y_TIME)]),
       .test_enable(scan_en),
       .gated_clk(scale_clk)
   );
@@ -585,7 +587,7 @@ module fit_sweep #(
 
     clock_gate u_gate (
         .clk(clk),
-        .enable(emerging(slot_hot, 12+i)),
+        .enable(slot_hot[emerging_slot(12+i)]),
         .test_enable(scan_en),
         .gated_clk(unit_clk)
     );
@@ -620,7 +622,7 @@ module fit_sweep #(
   );
 
   assign write_scan = 10'(period_q - 11'(WRITE_LAG));
-  assign write_now = at(slot_hot, WRITE_TIME) && valid_flag[VALID_STAGE];
+  assign write_now = slot_hot[time_slot(WRITE_TIME)] && valid_flag[VALID_STAGE];
 
   always_comb begin
     mem_request = '0;
