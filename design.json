@@ -61,6 +61,8 @@
   "bench": {
     "top": "arundo_tb",
     "files": [
+      "tb/arundo_scene.sv",
+      "tb/port_checks.sv",
       "tb/arundo_tb.sv"
     ],
     "inc": [],
@@ -69,8 +71,13 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload +seed=1",
+      "+test=framing +seed=8",
+      "+test=reset_core +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=reset_link +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=reset_both +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/arundo_model.py",
