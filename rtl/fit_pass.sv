@@ -172,18 +172,21 @@ module fit_pass #(
     end
   end
 
+  // One branch for each parity, so that no part-select is indexed by a signal
   always_comb begin
     mem_request = '0;
     mem_write = '0;
     mem_address = '0;
-    if (read_now) begin
-      mem_request[read_scan[0]] = 1'b1;
-      mem_address[9*read_scan[0]+:9] = read_scan[9:1];
-    end
-    if (clear_now_q) begin
-      mem_request[clear_scan_q[0]] = 1'b1;
-      mem_write[clear_scan_q[0]] = 1'b1;
-      mem_address[9*clear_scan_q[0]+:9] = clear_scan_q[9:1];
+    for (int parity = 0; parity < 2; parity++) begin
+      if (read_now && read_scan[0] == parity[0]) begin
+        mem_request[parity] = 1'b1;
+        mem_address[9*parity+:9] = read_scan[9:1];
+      end
+      if (clear_now_q && clear_scan_q[0] == parity[0]) begin
+        mem_request[parity] = 1'b1;
+        mem_write[parity] = 1'b1;
+        mem_address[9*parity+:9] = clear_scan_q[9:1];
+      end
     end
   end
 

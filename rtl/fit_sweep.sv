@@ -399,28 +399,30 @@ module fit_sweep #(
       .gated_clk(square_clk)
   );
 
+  logic [40:0] square_first;
+  logic [40:0] square_next;
+
+  always_comb begin
+    square_first = 41'(result[6]);
+    if (slot_of(7) == slot_of(6)) begin
+      square_first = square_first + 41'(result[7]);
+    end
+    if (slot_of(8) == slot_of(6)) begin
+      square_first = square_first + 41'(result[8]);
+    end
+    square_next = square_sum_q + 41'(result[8]);
+    if (slot_of(7) != slot_of(6)) begin
+      square_next = square_next + 41'(result[7]);
+    end
+  end
+
   always_ff @(posedge square_clk or negedge rst_n) begin
     if (!rst_n) begin
       square_sum_q <= '0;
+    end else if (slot_hot[emerging_slot(6)]) begin
+      square_sum_q <= square_first;
     end else begin
-      if (slot_hot[emerging_slot(6)]) begin
-        logic [40:0] sum;
-        sum = 41'(result[6]);
-        if (slot_of(7) == slot_of(6)) begin
-          sum = sum + 41'(result[7]);
-        end
-        if (slot_of(8) == slot_of(6)) begin
-          sum = sum + 41'(result[8]);
-        end
-        square_sum_q <= sum;
-      end else begin
-        logic [40:0] sum;
-        sum = square_sum_q + 41'(result[8]);
-        if (slot_of(7) != slot_of(6)) begin
-          sum = sum + 41'(result[7]);
-        end
-        square_sum_q <= sum;
-      end
+      square_sum_q <= square_next;
     end
   end
 
@@ -624,18 +626,21 @@ module fit_sweep #(
   assign write_scan = 10'(period_q - 11'(WRITE_LAG));
   assign write_now = slot_hot[time_slot(WRITE_TIME)] && valid_flag[VALID_STAGE];
 
+  // One branch for each parity, so that no part-select is indexed by a signal
   always_comb begin
     mem_request = '0;
     mem_write = '0;
     mem_address = '0;
-    if (read_now) begin
-      mem_request[read_scan[0]] = 1'b1;
-      mem_address[9*read_scan[0]+:9] = read_scan[9:1];
-    end
-    if (write_now) begin
-      mem_request[write_scan[0]] = 1'b1;
-      mem_write[write_scan[0]] = 1'b1;
-      mem_address[9*write_scan[0]+:9] = write_scan[9:1];
+    for (int parity = 0; parity < 2; parity++) begin
+      if (read_now && read_scan[0] == parity[0]) begin
+        mem_request[parity] = 1'b1;
+        mem_address[9*parity+:9] = read_scan[9:1];
+      end
+      if (write_now && write_scan[0] == parity[0]) begin
+        mem_request[parity] = 1'b1;
+        mem_write[parity] = 1'b1;
+        mem_address[9*parity+:9] = write_scan[9:1];
+      end
     end
   end
 
