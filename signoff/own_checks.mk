@@ -1,0 +1,115 @@
+# Own sign-off checks of arundo, beside those of the signoff command
+# make -k own-checks runs every check even after one fails.
+
+include tools/own_checks.mk
+
+OWN_BUILD := build/own
+OWN_CASES := tests/cases/own
+OWN_THREADS := 4
+OWN_TIMEOUT := 1800
+
+# Layout under judgment, final or placed
+OWN_LAYOUT ?= final
+ifeq ($(OWN_LAYOUT),placed)
+OWN_NETLIST ?= $(FLOW)/placed.v
+OWN_DEF ?= $(FLOW)/placed.def
+else
+OWN_NETLIST ?= $(BACKEND)/final.v
+OWN_DEF ?= $(BACKEND)/final.def
+endif
+OWN_FLOORPLAN ?= $(FLOW)/floorplan.def
+OWN_CHAINS ?= $(FLOW)/scan_chains.txt
+OWN_SPEF ?=
+OWN_UTILIZATION ?=
+
+KIT_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+.PHONY: own-checks own-checks-fail own-scan own-reset-x own-layout own-port-clocks \
+	own-scan-fail own-reset-x-fail own-layout-fail own-port-clocks-fail
+
+own-checks: own-scan own-reset-x own-layout own-port-clocks
+
+own-checks-fail: own-scan-fail own-reset-x-fail own-layout-fail own-port-clocks-fail
+
+# Runs of a check
+# A check passes only when it exits cleanly and its log holds the passing line; a time-out fails.
+# $(1): name, $(2): log, $(3): command, $(4): passing line
+define own_check
+	@mkdir -p $(dir $(2))
+	@status=0; timeout $(OWN_TIMEOUT) $(3) > $(2) 2>&1 || status=$$?; \
+	grep -v -E '^\[(INFO|WARNING) |warning' $(2) | tail -40; \
+	if test $$status -eq 0 && grep -q -E '$(4)' $(2); then echo "$(1): PASS"; \
+	elif test $$status -eq 124; then echo "$(1): FAIL, timed out after $(OWN_TIMEOUT) s, log $(2)"; exit 1; \
+	else echo "$(1): FAIL, exit $$status, log $(2)"; exit 1; fi
+endef
+
+# A bad input must fail the check, with at least the given count of lines that name its fault.
+# $(1): name, $(2): log, $(3): command, $(4): line of the fault, $(5): count
+define own_check_fails
+	@mkdir -p $(dir $(2))
+	@status=0; timeout $(OWN_TIMEOUT) $(3) > $(2) 2>&1 || status=$$?; \
+	found=$$(grep -c -E '$(4)' $(2)); \
+	grep -E '$(4)' $(2) | head -5; \
+	if test $$status -ne 0 && test $$status -ne 124 && test $$found -ge $(5); then \
+		echo "$(1): failed on its bad input, as it must"; \
+	else echo "$(1): exit $$status with $$found of $(5) lines naming the fault on its bad input, log $(2)"; exit 1; fi
+endef
+
+# $(1): name, $(2): files
+define own_inputs
+	@for file in $(2); do test -f $$file || { echo "$(1): FAIL, $$file is missing"; exit 1; }; done
+endef
+
+# Scan shift through every chain
+own-scan:
+	$(call own_inputs,scan shift,$(OWN_NETLIST) $(OWN_CHAINS))
+	@mkdir -p $(OWN_BUILD)/scan
+	@printf '%s\n' $(KIT_CELL_MODELS) $(SIM_SRAM_MODELS) $(OWN_NETLIST) signoff/scripts/scan_shift_tb.sv > $(OWN_BUILD)/scan/files.f
+	$(call own_check,scan shift,$(OWN_BUILD)/scan/scan.log,$(call NETLIST_SIMULATION,$(OWN_BUILD)/scan/files.f,scan_shift_tb,+chains=$(OWN_CHAINS)),^SCAN PASS)
+
+own-scan-fail:
+	@mkdir -p $(OWN_BUILD)/bad
+	@printf '%s\n' $(KIT_CELL_MODELS) $(OWN_CASES)/broken_chain.v signoff/scripts/scan_shift_tb.sv > $(OWN_BUILD)/bad/scan_files.f
+	$(call own_check_fails,scan shift,$(OWN_BUILD)/bad/scan.log,$(call NETLIST_SIMULATION,$(OWN_BUILD)/bad/scan_files.f,scan_shift_tb,+chains=$(OWN_CASES)/broken_chain_chains.txt),^ERROR.*scan_out\[4\] is,1)
+
+# Control outputs after reset, in four states
+own-reset-x:
+	@mkdir -p $(OWN_BUILD)/reset_x
+	@printf '%s\n' $(SIM_SRAM_MODELS) $(SIM_CELL_MODELS) $(RTL_FILES) signoff/scripts/reset_x_tb.sv > $(OWN_BUILD)/reset_x/files.f
+	$(call own_check,unknown outputs after reset,$(OWN_BUILD)/reset_x/reset_x.log,$(call RTL_SIMULATION,$(OWN_BUILD)/reset_x/files.f,reset_x_tb,),^RESET X PASS)
+
+own-reset-x-fail:
+	@mkdir -p $(OWN_BUILD)/bad
+	@patch -s -o - rtl/link_if.sv $(OWN_CASES)/unreset_result_last.patch > $(OWN_BUILD)/bad/link_if.sv
+	@printf '%s\n' $(SIM_SRAM_MODELS) $(SIM_CELL_MODELS) $(patsubst rtl/link_if.sv,$(OWN_BUILD)/bad/link_if.sv,$(RTL_FILES)) \
+		signoff/scripts/reset_x_tb.sv > $(OWN_BUILD)/bad/reset_x_files.f
+	$(call own_check_fails,unknown outputs after reset,$(OWN_BUILD)/bad/reset_x.log,$(call RTL_SIMULATION,$(OWN_BUILD)/bad/reset_x_files.f,reset_x_tb,),^ERROR.*m_res_tlast x,1)
+
+# Utilization, outline and pin sides
+LAYOUT_TARGETS = python3 -B signoff/scripts/layout_targets.py --settings flow/settings.tcl \
+	$(if $(OWN_UTILIZATION),--target-utilization $(OWN_UTILIZATION))
+
+own-layout:
+	$(call own_check,layout targets,$(OWN_BUILD)/layout_targets.log,$(LAYOUT_TARGETS) --def $(OWN_DEF) --floorplan $(OWN_FLOORPLAN),^0 rules failed)
+
+BAD_OUTLINE := $(OWN_CASES)/off_target_outline.def
+
+own-layout-fail:
+	$(call own_check_fails,layout targets,$(OWN_BUILD)/bad/layout_targets.log,$(LAYOUT_TARGETS) --def $(BAD_OUTLINE) --floorplan $(BAD_OUTLINE),^FAIL (utilization|outline aspect|pin sides):,3)
+
+# Clock skew and insertion delay at the port registers
+PORT_CLOCKS = openroad -exit -no_splash -threads $(OWN_THREADS) signoff/scripts/port_clocks.tcl
+
+own-port-clocks:
+	$(call own_inputs,port clocks,$(OWN_DEF) $(SDC_func))
+	$(call own_check,port clocks,$(OWN_BUILD)/port_clocks.log,env OWN_DEF=$(OWN_DEF) OWN_SDC=$(SDC_func) OWN_SPEF=$(OWN_SPEF) OWN_WORK=$(OWN_BUILD) $(PORT_CLOCKS),^0 rules failed)
+
+# The bad layout is the one under judgment with a detour in one pixel port register's clock.
+own-port-clocks-fail:
+	$(call own_inputs,port clocks,$(OWN_DEF))
+	@mkdir -p $(OWN_BUILD)/bad
+	@OWN_DEF=$(OWN_DEF) OWN_BAD_DEF=$(OWN_BUILD)/bad/detour.def timeout $(OWN_TIMEOUT) \
+		openroad -exit -no_splash $(OWN_CASES)/detour_port_clock.tcl > $(OWN_BUILD)/bad/detour.log 2>&1 \
+		|| { tail -20 $(OWN_BUILD)/bad/detour.log; echo "port clocks: the bad layout could not be made"; exit 1; }
+	$(call own_check_fails,port clocks,$(OWN_BUILD)/bad/port_clocks.log,env OWN_DEF=$(OWN_BUILD)/bad/detour.def OWN_SDC=$(SDC_func) OWN_WORK=$(OWN_BUILD)/bad $(PORT_CLOCKS),^FAIL clk_core port register skew,1)
