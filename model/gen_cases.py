@@ -56,8 +56,8 @@ def sun_direction(angle):
     return (dx / norm, dy / norm), words
 
 
-def configuration(attitude, start, sun_words, convergence=5e-4, axes=AXES):
-    thresholds = fit.encode_thresholds(EDGE_THRESHOLD, STAR_THRESHOLD, BACKGROUND_THRESHOLD, 8, convergence)
+def configuration(attitude, start, sun_words, convergence=5e-4, axes=AXES, passes=8):
+    thresholds = fit.encode_thresholds(EDGE_THRESHOLD, STAR_THRESHOLD, BACKGROUND_THRESHOLD, passes, convergence)
     return (packet(TYPE['camera'], fit.encode_camera(FOCAL_X, FOCAL_Y, CENTRE_X, CENTRE_Y))
             + packet(TYPE['body'], fit.encode_body(axes, attitude))
             + packet(TYPE['position'], fit.encode_position(start))
@@ -226,7 +226,9 @@ def workload():
 
 
 def sectors():
-    """A small body lit from the middle of each of the eight sectors of the light direction."""
+    """A small body lit from the middle of each of the eight sectors of the light direction. Every
+    frame stops at a pass limit of three, so its last pass clears the words that the frame after
+    next writes into the same buffer again."""
     attitude = scene.rotation(-0.4, 0.25, 2.1)
     position = guess_towards(470, 560, 9.0)
     start = starting_position(position)
@@ -236,7 +238,7 @@ def sectors():
     for index in range(8):
         light, sun_words = sun_direction(45 * index + 10)
         if index == 0:
-            entries += configuration(attitude, start, sun_words)
+            entries += configuration(attitude, start, sun_words, convergence=0, passes=3)
         else:
             entries += packet(TYPE['sun'], sun_words)
         frame, cover = body_frame(len(entries), 0x5EC0_0001 + 977 * index, attitude, position, light)

@@ -73,3 +73,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Runs beyond sign-off's 40-second budget, which still count for coverage and mutants
+[[extra_bench]]
+top = "arundo_tb"
+files = ["tb/arundo_scene.sv", "tb/port_checks.sv", "tb/arundo_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=backpressure +seed=9", "+test=stars_lit +seed=5", "+test=sectors +seed=2", "+test=config +seed=7", "+test=texture +seed=6"]

@@ -181,7 +181,9 @@ Cases
    * - ``sectors``
      - 8
      - A small body lit from the middle of each sun-direction sector in turn,
-       with a SUN packet before each frame, and stars.
+       with a SUN packet before each frame, and stars. Every fit stops at a
+       pass limit of three, so its last pass clears the buffer that the
+       frame after next fills again.
    * - ``limb2048``
      - 1
      - A limb of 2,048 px curvature radius with the light along the columns.

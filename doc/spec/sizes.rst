@@ -53,3 +53,54 @@ path gains the same 0.8 ns (2.0 ns for the wire and setup on the
 512 x 64), and input setup, which is negative at the macro (about
 -0.7 ns), keeps more than 4 ns. At the fast corner ``A_MEN`` hold (up to
 0.67 ns) still needs delay cells.
+
+Size
+----
+
+The plan put the block at about 31,000 cells with four multipliers. The
+first synthesis of the whole RTL came out at about twice that, and the
+planned size is corrected here rather than any function cut. With
+``FIT_MULTIPLIERS`` = 3, the count nearest the plan that still meets the fit
+time (43,763 cycles for eight passes), synthesis gives 60,294 cells, 14,313
+of them registers, before scan and layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - planned cells
+     - synthesized, each unit alone
+   * - fit engine (three multipliers)
+     - 10,500
+     - 24,810
+   * - edge unit with both queues
+     - 7,000
+     - about 16,700
+   * - edge-list banks, four
+     - 1,800
+     - about 2,200
+   * - gradient unit
+     - 3,800
+     - 5,425
+   * - configuration, results and link
+     - 3,800
+     - about 6,060
+   * - star unit
+     - 2,500
+     - 3,504
+   * - pixel input and line buffers
+     - 1,200
+     - 1,049
+   * - gradient rows
+     - 700
+     - 858
+
+The differences come from the data that each unit must hold, not from
+padding. The two edge queues hold 46-bit entries (scan, key and
+perpendicular coordinate at 1/64 pixel) where the plan assumed 30 bits, the
+configuration keeps a 12-word holding buffer and full staging and active
+copies of every word, the crossing FIFOs are 16 x 33 bits in flops, the
+star divider keeps up with one star a cycle, and the fit engine's scalar unit
+runs the solve, the square roots and the reciprocals in a 20-bit floating
+format. The unit figures above come from each unit's own synthesis and add
+up to within 1% of the whole.
