@@ -1,6 +1,6 @@
-# Netlist of the placed layout for the equivalence check, without the scan outputs
+# Netlist of a layout database for the equivalence check, without the scan outputs
 source flow/views.tcl
-read_db $::env(FLOW_DIR)/placed.odb
+read_db $::env(EQUIV_DB)
 
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
