@@ -57,7 +57,7 @@ $(FLOW)/place.inputs: $(FLOW)/floorplan.def $(FLOW_SDC) $(SDC_PARTS) $(COMMON_SC
 $(FLOW)/placed.def: $(FLOW)/place.inputs
 	FLOW_DIR=$(FLOW) SDC_FILE=$(FLOW_SDC) \
 		$(LAYOUT) flow/place.tcl > $(FLOW)/place.log 2>&1 || { tail -20 $(FLOW)/place.log; exit 1; }
-	@grep '^region\|^scan:\|^worst slack\|^tns' $(FLOW)/place.log
+	@grep '^region\|^scan\|^ties:\|^read data:\|^worst slack\|^tns' $(FLOW)/place.log
 
 # Checks of the placed layout
 # Constraints of every mode, supplies and legality, then the floorplan and scan targets.
@@ -88,16 +88,21 @@ check-layout-fails:
 		echo "check_layout.py passed a layout that breaks its rules"; exit 1; \
 	else echo "check_layout.py failed on the bad layout, as it must"; fi
 
-# Equivalence of the placed netlist with the RTL
+# Equivalence of a layout's netlist with the RTL
+# $(1): folder of the check, $(2): layout database
+define equivalence
+	rm -rf $(1) && mkdir -p $(1)/in
+	$(call EQUIV_REFERENCE,$(1),$(RTL_FILES)) > $(1)/reference.log 2>&1
+	EQUIV_DB=$(2) EQUIV_DIR=$(1) $(EQUIV_NETLIST) > $(1)/netlist.log 2>&1
+	cp -r $(FLOW)/synth/stages $(1)/in/stages
+	cp $(SLOW_CELLS) $(SLOW_MACROS) $(1)/in/
+	echo "$$EQUIV_JOB" > $(1)/job.yaml
+	( $(call EQUIV_CHECK,$(1)) ) > $(1)/equiv.log 2>&1 || { tail -30 $(1)/equiv.log; exit 1; }
+	@tail -3 $(1)/equiv.log
+endef
+
 $(EQUIV_DIR)/report.json: $(FLOW)/placed.def $(FLOW)/synth.inputs
-	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	$(call EQUIV_REFERENCE,$(EQUIV_DIR),$(RTL_FILES)) > $(EQUIV_DIR)/reference.log 2>&1
-	FLOW_DIR=$(FLOW) EQUIV_DIR=$(EQUIV_DIR) $(EQUIV_NETLIST) > $(EQUIV_DIR)/netlist.log 2>&1
-	cp -r $(FLOW)/synth/stages $(EQUIV_DIR)/in/stages
-	cp $(SLOW_CELLS) $(SLOW_MACROS) $(EQUIV_DIR)/in/
-	echo "$$EQUIV_JOB" > $(EQUIV_DIR)/job.yaml
-	( $(call EQUIV_CHECK,$(EQUIV_DIR)) ) > $(EQUIV_DIR)/equiv.log 2>&1 || { tail -30 $(EQUIV_DIR)/equiv.log; exit 1; }
-	@tail -3 $(EQUIV_DIR)/equiv.log
+	$(call equivalence,$(EQUIV_DIR),$(FLOW)/placed.odb)
 
 equiv: $(EQUIV_DIR)/report.json
 
@@ -117,15 +122,22 @@ picture: $(FLOW)/placed.def
 check-flow: place check-constraints check-layout check-layout-fails equiv early
 
 include flow/backend.mk
+include signoff/own_checks.mk
 
 # Sign-off's checks of the design files and the testbench, then mutants once the testbench passes
-SIGNOFF_FUNCTION := lock,design,bench
+SIGNOFF_FUNCTION := lock,design,bench,mutants
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION) --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION) -j $(THREADS) --out build/signoff/bench
+
+# The whole sign-off: the layout to GDS, the command's every check and the project's own
+.PHONY: signoff
+signoff: gds
+	-signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/arundo
+	$(MAKE) -k own-checks
 
 # The test command of continuous integration
-ci: bench check-flow
+ci: bench bench-sim check-flow
 
 clean-flow:
 	rm -rf $(FLOW)

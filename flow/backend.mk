@@ -13,7 +13,7 @@ ROUTE_LEAST_SLACK ?= -0.4
 BACKEND_COMMON := $(COMMON_SCRIPTS) flow/backend_settings.tcl flow/stage_figures.tcl flow/sram_reports.tcl
 CTS_SCRIPTS := flow/cts.tcl flow/early_clock.tcl flow/clock_groups.tcl
 
-.PHONY: cts global-route route finish gds backend-table
+.PHONY: cts global-route route finish gds backend-table equiv-final picture-routed
 
 cts: $(BACKEND)/repaired.def
 global-route: $(BACKEND)/global_route.def
@@ -46,7 +46,7 @@ $(BACKEND)/global_route.inputs: $(BACKEND)/repaired.def $(BACKEND_COMMON) flow/g
 $(BACKEND)/global_route.def: $(BACKEND)/global_route.inputs
 	$(call run_stage,global_route)
 	@grep '^repair on the routes\|^global route\|^figures' $(BACKEND)/global_route.log
-	@tclsh flow/congestion_map.tcl $(BACKEND)/congestion.rpt 200
+	@if [ -f $(BACKEND)/congestion.rpt ]; then tclsh flow/congestion_map.tcl $(BACKEND)/congestion.rpt 200; fi
 	@awk '$$1 == "overflow" && $$2 > $(ROUTE_MOST_OVERFLOW) {print "global route: overflow in " $$2 " places"; exit 1}' \
 		$(BACKEND)/global_route.figures
 	@awk '$$1 == "setup_wns_slow" && $$2 < $(ROUTE_LEAST_SLACK) {print "global route: setup slack " $$2; exit 1}' \
@@ -81,6 +81,20 @@ $(BACKEND)/final.gds: $(BACKEND)/final.def flow/merge_gds.py
 		$(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) $(foreach gds,$(CELL_LAYOUTS),--cells $(gds)) \
 		> $(BACKEND)/gds.log 2>&1 || { tail -20 $(BACKEND)/gds.log; exit 1; }
 	@cat $(BACKEND)/gds.log
+
+# Equivalence of the final netlist with the RTL
+$(BACKEND)/equiv/report.json: $(BACKEND)/final.def $(FLOW)/synth.inputs
+	$(call equivalence,$(BACKEND)/equiv,$(BACKEND)/final.odb)
+
+equiv-final: $(BACKEND)/equiv/report.json
+
+# Picture of the routed layout, drawn like the placed one
+ROUTED_PICTURE := runs/arundo_routed.png
+
+picture-routed: $(BACKEND)/final.def
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=$(BACKEND)/routed_full.png IMAGE_RESOLUTION=2.0 \
+		openroad -exit -no_splash -threads $(THREADS) flow/image.tcl > $(BACKEND)/picture.log 2>&1
+	convert $(BACKEND)/routed_full.png -resize 800x -colors 64 $(ROUTED_PICTURE)
 
 # Figures of every stage for the table of runs
 backend-table:

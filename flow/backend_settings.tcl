@@ -32,8 +32,8 @@ set hold_delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4s
 
 # Global routing
 # Metal2 keeps a third of its room for pin access and the other layers a little. The macro spine leaves
-# north-south routes only the west margin, the gaps between macros and the east end, and reserves of
-# 0.65 and 0.5 on Metal2 and Metal3 overflowed in thousands of places there.
+# north-south routes only the west margin and the east end, and reserves of 0.65 and 0.5 on Metal2 and
+# Metal3 overflowed in thousands of places there.
 set layer_adjustments {Metal2 0.3 Metal3 0.15 Metal4 0.05 Metal5 0.1}
 
 # Antennas

@@ -270,8 +270,11 @@ def check_macros(report, settings, layout, masters):
         west = float(settings["west_margin"])
         margin = (boxes["u_grb0"][0] - core[0]) / units
         report.rule("spine west margin", abs(margin - west) < 1, f"{margin:.1f} um, planned {west}")
-        report.rule("spine back to back", boxes["u_grb0"][1] == boxes["u_lb0"][3],
-                    f"line buffers' top at {boxes['u_lb0'][3] / units:.2f}, gradient rows' bottom at {boxes['u_grb0'][1] / units:.2f} um")
+        gap = (boxes["u_grb0"][1] - boxes["u_lb0"][3]) / units
+        planned = float(settings["spine_gap"])
+        report.rule("spine back to back", abs(gap - planned) < 0.01,
+                    f"line buffers' top at {boxes['u_lb0'][3] / units:.2f}, gradient rows' bottom at "
+                    f"{boxes['u_grb0'][1] / units:.2f} um, {gap:.2f} um apart, planned {planned}")
     return boxes
 
 

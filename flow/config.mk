@@ -15,4 +15,4 @@ FLOW_SDC := $(SDC_func)
 # Scripts of each layout stage
 COMMON_SCRIPTS := flow/settings.tcl flow/views.tcl flow/queries.tcl flow/parasitics.tcl
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/scan_swap.tcl flow/pins.tcl flow/grid.tcl
-PLACE_SCRIPTS := flow/place.tcl flow/unit_regions.tcl flow/scan_stitch.tcl flow/timing_by_unit.tcl
+PLACE_SCRIPTS := flow/place.tcl flow/unit_regions.tcl flow/scan_stitch.tcl flow/ties_and_enable.tcl flow/timing_by_unit.tcl

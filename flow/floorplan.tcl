@@ -28,6 +28,53 @@ source flow/macros.tcl
 # Keep-outs around the macros
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# Spine channels
+# Nets that cross the spine between its macros crowded the channels' mouths, so the channels are closed to
+# routing below Metal5 and those nets go round the spine's ends.
+foreach {west east} {u_grb0 u_grb1 u_lb0 u_lb1} {
+    set west_box [[unit_macro $west] getBBox]
+    set east_box [[unit_macro $east] getBBox]
+    foreach layer {Metal1 Metal2 Metal3 Metal4} {
+        odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $layer] \
+            [$west_box xMax] [$west_box yMin] [$east_box xMin] [$west_box yMax]
+    }
+}
+
+# Ends of the spine
+# Beside each end of the spine a strip holds no row, because every net that crosses the spine turns round
+# one of its corners there, and the rails' via stacks under the TopMetal1 straps took its vertical tracks.
+proc cut_rows_in {x1 y1 x2 y2} {
+    set block [ord::get_db_block]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMax] <= $x1 || [$box xMin] >= $x2 || [$box yMax] <= $y1 || [$box yMin] >= $y2} {
+            continue
+        }
+        set site [$row getSite]
+        set step [$row getSpacing]
+        set name [$row getName]
+        lassign [$row getOrigin] x y
+        set orient [$row getOrient]
+        set last [expr {$x + [$row getSiteCount] * $step}]
+        odb::dbRow_destroy $row
+        set left [expr {($x1 - $x) / $step}]
+        if {$left > 0} {
+            odb::dbRow_create $block ${name}_west $site $x $y $orient HORIZONTAL $left $step
+        }
+        set start [expr {$x + (($x2 - $x + $step - 1) / $step) * $step}]
+        if {$start < $last} {
+            odb::dbRow_create $block ${name}_east $site $start $y $orient HORIZONTAL [expr {($last - $start) / $step}] $step
+        }
+    }
+}
+set spine_west [[[unit_macro u_grb0] getBBox] xMin]
+set spine_east [[[unit_macro u_grb1] getBBox] xMax]
+set spine_low [expr {[[[unit_macro u_lb0] getBBox] yMin] - [ord::microns_to_dbu $spine_end_strip]}]
+set spine_high [expr {[[[unit_macro u_grb0] getBBox] yMax] + [ord::microns_to_dbu $spine_end_strip]}]
+set strip [ord::microns_to_dbu [expr {$macro_halo + $spine_end_width}]]
+cut_rows_in [expr {$spine_west - $strip}] $spine_low $spine_west $spine_high
+cut_rows_in [expr {$spine_east - $strip}] $spine_low [expr {$spine_east + $strip}] $spine_high
+
 source flow/scan_swap.tcl
 source flow/pins.tcl
 source flow/grid.tcl

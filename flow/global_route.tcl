@@ -19,7 +19,9 @@ foreach {layer adjustment} $layer_adjustments {
 }
 
 # Global routes
-global_route -allow_congestion -congestion_report_file $out_dir/congestion.rpt
+# Routes follow congestion alone. Routed by slack as well, the nets that cross the spine crowded round its
+# corners and left gcell edges over capacity after every pass.
+global_route -allow_congestion -critical_nets_percentage 0 -congestion_report_file $out_dir/congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_tns -digits 3
@@ -31,14 +33,22 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 global_route -end_incremental
+
+# Routes again from scratch
+# The update after repair reroutes only round the touched nets, and it left gcell edges over capacity
+# where a whole route leaves none. The router writes its report only when some edge is over capacity.
+file delete -force $out_dir/congestion.rpt
+global_route -allow_congestion -critical_nets_percentage 0 -congestion_report_file $out_dir/congestion.rpt
 estimate_parasitics -global_routing
 
+# Hold repair on the routes
+# The routes are made from scratch once more after it, for the same reason.
 set hold_before [llength [$block getInsts]]
-global_route -start_incremental
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_delay_cells
-global_route -end_incremental
+file delete -force $out_dir/congestion.rpt
+global_route -allow_congestion -critical_nets_percentage 0 -congestion_report_file $out_dir/congestion.rpt
 estimate_parasitics -global_routing
 set hold_cells_added [expr {[llength [$block getInsts]] - $hold_before}]
 set repair_cells [expr {[llength [$block getInsts]] - $cells_before}]
@@ -51,13 +61,15 @@ check_placement
 # Overflow
 # The route may end with overflow, so that its congestion can be looked at; make stops there.
 set overflow 0
-set congestion [open $out_dir/congestion.rpt]
-foreach line [split [read $congestion] \n] {
-    if {[string match "violation*" $line]} {
-        incr overflow
+if {[file exists $out_dir/congestion.rpt]} {
+    set congestion [open $out_dir/congestion.rpt]
+    foreach line [split [read $congestion] \n] {
+        if {[string match "violation*" $line]} {
+            incr overflow
+        }
     }
+    close $congestion
 }
-close $congestion
 puts "global route: $overflow congested places"
 
 # Global route figures

@@ -28,7 +28,7 @@ set array_middle [ord::dbu_to_microns [expr {([$array_supply xMin] + [$array_sup
 set top_strap_offset [on_grid [expr {fmod($array_middle - $core_margin_x, $top_strap_pitch)}] 0.01]
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width $top_strap_width -pitch $top_strap_pitch \
     -offset $top_strap_offset -starts_with POWER
-add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
 
 # Macros lying flat
 # Their supply pins run north to south on Metal4, so Metal5 straps cross them.

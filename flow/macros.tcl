@@ -31,8 +31,9 @@ put_macro u_el3 $second_column 0 MX
 # Spine
 put_macro u_grb0 $west_margin $spine MX
 put_macro u_grb1 [on_grid [expr {$west_margin + $rows_width + $macro_gap}] $site_width] $spine MX
-put_macro u_lb0 $west_margin [expr {$spine - $line_height}] R0
-put_macro u_lb1 [on_grid [expr {$west_margin + $line_width + $macro_gap}] $site_width] [expr {$spine - $line_height}] R0
+set line_row [expr {$spine - $spine_gap - $line_height}]
+put_macro u_lb0 $west_margin $line_row R0
+put_macro u_lb1 [on_grid [expr {$west_margin + $line_width + $macro_gap}] $site_width] $line_row R0
 
 # Star list, standing, so its outline is list_height wide
 put_macro u_sl [expr {$core_width - $list_height}] [on_grid [expr {$spine - $list_width / 2}] $row_height] R270

@@ -4,7 +4,7 @@
 # edge where no macro lies: the core chains in the west margin and the link chain in the east strip.
 
 set south_band_low [expr {$core_margin_y + $bank_height + $macro_halo}]
-set south_band_high [expr {$core_margin_y + $spine - $line_height - $macro_halo}]
+set south_band_high [expr {$core_margin_y + $line_row - $macro_halo}]
 set list_low [expr {$core_margin_y + [on_grid [expr {$spine - $list_width / 2}] $row_height]}]
 set list_high [expr {$list_low + $list_width}]
 set east_strip [expr {$core_margin_x + $second_column + $bank_width + $macro_halo}]

@@ -19,7 +19,8 @@ proc cap_region {name density x1 y1 x2 y2} {
 }
 
 lassign [box_of u_lb0] west_edge south_band_top - -
-lassign [box_of u_grb1] - - - north_band_bottom
+lassign [box_of u_grb1] - - spine_east north_band_bottom
+set spine_middle [expr {($south_band_top + $north_band_bottom) / 2}]
 lassign [box_of u_lb1] - - gap_west -
 set die [[ord::get_db_block] getDieArea]
 set die_width [ord::dbu_to_microns [$die xMax]]
@@ -39,9 +40,55 @@ dict for {name list} $boxes {
 }
 
 # Global placement
-global_placement -timing_driven -density $place_density
+# The placer keeps none of its own buffering, because it buffered the tie cells and the scan enable
+# before they are spread by location, into trees that crossed the spine.
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
+
+# SRAM read data
+# The SRAMs' Liberty limits A_DOUT to a load that no input meets, so repair would put a buffer on every bit.
+# The nets are kept as they are, and a capture flop that the placer left farther than bank_depth from its
+# pin moves to the row just outside the macro's halo in front of it, where legalization finds it a site.
+set read_nets 0
+set moved_flops 0
+set reach [ord::microns_to_dbu $bank_depth]
+set clearance [ord::microns_to_dbu $macro_halo]
+foreach macro [macro_instances] {
+    set box [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set net [$iterm getNet]
+        $net setDoNotTouch 1
+        incr read_nets
+        set pin [$iterm getBBox]
+        set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        foreach load [$net getITerms] {
+            set flop [$load getInst]
+            if {$flop eq $macro} {
+                continue
+            }
+            lassign [$flop getLocation] x y
+            if {abs($x - $pin_x) + abs($y - $pin_y) <= $reach} {
+                continue
+            }
+            set width [[$flop getMaster] getWidth]
+            set height [[$flop getMaster] getHeight]
+            set edges [list \
+                [expr {$pin_y - [$box yMin]}] [list [expr {$pin_x - $width / 2}] [expr {[$box yMin] - $clearance - $height}]] \
+                [expr {[$box yMax] - $pin_y}] [list [expr {$pin_x - $width / 2}] [expr {[$box yMax] + $clearance}]] \
+                [expr {$pin_x - [$box xMin]}] [list [expr {[$box xMin] - $clearance - $width}] [expr {$pin_y - $height / 2}]] \
+                [expr {[$box xMax] - $pin_x}] [list [expr {[$box xMax] + $clearance}] [expr {$pin_y - $height / 2}]]]
+            $flop setLocation {*}[lindex [lsort -integer -stride 2 -index 0 $edges] 1]
+            incr moved_flops
+        }
+    }
+}
+puts "read data: $read_nets SRAM read nets kept as they are, $moved_flops capture flops moved to their pins"
 
 source flow/scan_stitch.tcl
+source flow/ties_and_enable.tcl
 
 # Repair and legalization
 # The caps and regions have shaped the global placement and go now: with the caps in place,
@@ -57,6 +104,7 @@ foreach region [[ord::get_db_block] getRegions] {
     }
     odb::dbRegion_destroy $region
 }
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

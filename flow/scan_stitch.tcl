@@ -1,7 +1,7 @@
 # Scan chains, stitched by location after global placement
 # Chains 0 to 6 take the clk_core flops and chain 7 the clk_link flops, so no chain crosses a clock.
-# Each chain runs up and down columns of the die from west to east. A synchronizer's first stage is
-# always followed by its second stage, so that it feeds nothing but that flop, and no chain ends on it.
+# Each chain runs up and down columns of the die. A synchronizer's first stage is always followed by its
+# second stage, so that it feeds nothing but that flop, and no chain ends on it.
 # The chains are written to scan_chains.txt, one flop a line after its chain's scan_in port.
 
 set block [ord::get_db_block]
@@ -74,15 +74,26 @@ foreach flop $scan_flops {
 }
 
 # Serpentine order over columns of the die
+# The order runs east through the band south of the spine, over the east end, and back west through the
+# band north of it, so that a chain crosses the spine only where no macro lies.
 proc ordered {units} {
     set keyed {}
     foreach unit $units {
         lassign [location [lindex $unit 0]] x y
         set column [expr {int($x / $::column_width)}]
-        lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $unit]
+        if {$x > $::spine_east} {
+            set part 1
+        } elseif {$y < $::spine_middle} {
+            set part 0
+        } else {
+            set part 2
+            set column [expr {-$column}]
+        }
+        lappend keyed [list $part $column [expr {$column % 2 ? -$y : $y}] $unit]
     }
-    set keyed [lsort -real -index 1 $keyed]
-    lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 2}
+    set keyed [lsort -real -index 2 $keyed]
+    set keyed [lsort -integer -index 1 $keyed]
+    lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 3}
 }
 
 # Split the core units into chains of nearly equal flop counts

@@ -17,6 +17,13 @@ set core_margin_y 11.34
 set west_margin 200.0
 set macro_gap 10.08
 set macro_halo 10.0
+# The spine's rows stand two cell rows apart, because the Metal4 supply pins of both reach their facing
+# edges, and rows that touch short VDD! of one macro to VSS! of the other.
+set spine_gap 7.56
+# Strips beside the spine's ends hold no rows. They reach spine_end_width beyond the halo and
+# spine_end_strip above and below the spine.
+set spine_end_width 20.0
+set spine_end_strip 60.0
 
 # Tracks on Metal1 to Metal5
 # The cells' pins sit on a 0.48 um grid across and 0.42 um along the rows, unlike the platform's tracks.
@@ -32,6 +39,9 @@ set pin_layer_vertical Metal4
 set rail_width 0.44
 set top_strap_width 4.0
 set top_strap_pitch 100.0
+# Vias from the rails to TopMetal1 are held to two cuts across. Filling the strap's 4 um, each stack took
+# eight Metal2 and Metal4 tracks under every strap, and the west margin overflowed beside them.
+set rail_via_columns 2
 set metal5_strap_width 2.0
 set macro_strap_pitch 30.0
 

@@ -10,3 +10,13 @@ R08,as R07 with timing repair after legalization,placed,0.634,0.000,not measured
 R09,as R08 on the platform's views (67981 cells),placed,0.395,0.000,not measured,not recorded,not routed,not recorded,r09_platform_views.rst
 R10,whole RTL (67991 cells; 14540 registers),placed,0.362,0.000,-0.684 (ideal clocks),0.0973,not routed,1511471,r07_timing_repair.rst
 R11,whole RTL after the fit engine's rework (64386 cells; 14193 registers),placed,0.259,0.000,-0.648 (ideal clocks),0.0965,not routed,1462401,r07_timing_repair.rst
+R12,netlist before the fit engine's rework (22:56 placement),detailed route,not recorded,not recorded,not recorded,not recorded,97 supply shorts,not recorded,r12_spine_rows.rst
+R13,as R12 with the line buffers 7.56 um lower,detailed route,0.656,0.000,0.060 (fast),not recorded,0,1580041,r12_spine_rows.rst
+R14,reworked RTL (64386 cells) with the flow as it stood,global route: 5143 congested places,-1.880,-35.892,0.023 (fast),0.0965,not routed,1573896,r14_spine_crossings.rst
+R15,as R14 with buffer trees and scan chains spread by side of the spine,global route: 7 congested places,0.212,0.000,0.100 (fast),not recorded,not routed,1496296,r14_spine_crossings.rst
+R16,as R15 with 20 um spine channels and two-cut rail vias and SRAM capture flops at their pins,global route: 1 congested place,0.917,0.000,0.100 (fast),not recorded,not routed,1495396,r14_spine_crossings.rst
+R17,as R16 with 50 um spine channels,global route: 42 congested places,0.820,0.000,0.100 (fast),not recorded,not routed,1506008,r14_spine_crossings.rst
+R18,as R16 with the spine channels 10 um wide and closed below Metal5,global route: 2 congested places,0.598,0.000,0.100 (fast),not recorded,not routed,1492943,r14_spine_crossings.rst
+R20,as R18 with strips at the spine's ends and routes by congestion,detailed route (gate set aside),0.629 (global route),0.000,0.053 (fast),not recorded,0,1496876,r14_spine_crossings.rst
+R21,as R20 with no rows in the strips,finish,0.731,0.000,0.053 (fast),not recorded,0,1503653,r14_spine_crossings.rst
+R22,current RTL (scan-inserted cells 1353671 um2) from a clean build,GDS,0.731,0.000,0.053 (fast),0.0968,0,1503653,r22_full_flow.rst
