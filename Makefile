@@ -127,8 +127,11 @@ include signoff/own_checks.mk
 # Sign-off's checks of the design files and the testbench, then mutants once the testbench passes
 SIGNOFF_FUNCTION := lock,design,bench,mutants
 
+# Mutants repeat the bench's runs many times, so they get more cores than a layout stage.
+BENCH_JOBS := 8
+
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION) -j $(THREADS) --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION) -j $(BENCH_JOBS) --out build/signoff/bench
 
 # The whole sign-off: the layout to GDS, the command's every check and the project's own
 .PHONY: signoff
