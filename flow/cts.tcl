@@ -90,7 +90,7 @@ for {set round 1} {$round <= $early_clock_rounds} {incr round} {
             lassign [best_tap $taps $x $y $target $delay] earlier tap_x tap_y
             if {$earlier ne $tap} {
                 put_clock_cell [lindex $tap_masters [lindex [dict get $taps $earlier] 1]] early_tap_$unit \
-                    $tap_x $tap_y $earlier [$block findNet early_tap_$unit]
+                    $tap_x $tap_y $earlier [$block findNet early_tap_${unit}_net]
                 incr added
             }
             continue

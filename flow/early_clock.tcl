@@ -167,8 +167,9 @@ proc put_clock_cell {master name x y input_net output_net} {
     return $cell
 }
 
+# Nets take a suffix, because a net named like a cell is left undeclared in a written netlist.
 proc clock_net {name} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
+    set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
     $net setSigType CLOCK
     return $net
 }

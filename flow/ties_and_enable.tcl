@@ -28,7 +28,8 @@ proc new_driver {master name loads} {
     set inst [odb::dbInst_create $block $master $name]
     $inst setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
     $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    # A net named like its cell is left undeclared in a written netlist
+    set net [odb::dbNet_create $block ${name}_net]
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} {
             $iterm connect $net

@@ -1,10 +1,13 @@
 include = "signoff/arundo.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/backend"
+
 [files]
 synth = "build/flow/synth/arundo.v"
-def = "build/backend/final.def"
-gds = "build/backend/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
