@@ -2,10 +2,11 @@ include = "signoff/arundo.limits.toml"
 design = "design.json"
 
 [vars]
+flow = "build/flow"
 layout = "build/backend"
 
 [files]
-synth = "build/flow/synth/arundo.v"
+synth = "$flow/synth/arundo.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
@@ -83,3 +84,41 @@ top = "arundo_tb"
 files = ["tb/arundo_scene.sv", "tb/port_checks.sv", "tb/arundo_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=backpressure +seed=9", "+test=stars_lit +seed=5", "+test=sectors +seed=2", "+test=config +seed=7", "+test=texture +seed=6"]
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_if.u_config_fifo.read_gray", "u_link_if.u_config_fifo.write_gray", "u_link_if.u_result_fifo.read_gray", "u_link_if.u_result_fifo.write_gray"]
+reason = "Gray pointers of the two crossing FIFOs, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link_if.u_result_fifo.g_entry[*].entry_q"]
+to = ["u_link_if.res_data_q", "u_link_if.res_last_q"]
+reason = "result FIFO words, read on the link side only once the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link_if.u_config_fifo.g_entry[*].entry_q"]
+to = ["u_cfg_regs.commit_q", "u_cfg_regs.g_holding[*].holding_q", "u_cfg_regs.packet_bad_q", "u_cfg_regs.packet_last_index_q", "u_cfg_regs.packet_target_q", "u_cfg_regs.payload_q"]
+reason = "configuration FIFO words, taken by the parser only once the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset.stage1_q", "u_core_reset.stage2_q", "u_core_reset_to_link.stage1_q"]
+modes = ["func"]
+reason = "the core reset is asserted at once and released through its synchronizer, and reaches the link domain through a synchronizer of its own as a synchronous clear"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_link_n"]
+to = ["u_link_reset.stage1_q", "u_link_reset.stage2_q", "u_link_reset_to_core.stage1_q"]
+modes = ["func"]
+reason = "the link reset is asserted at once and released through its synchronizer, and reaches the core domain through a synchronizer of its own as a synchronous clear"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_link_n"]
+modes = ["capture"]
+reason = "in the test modes scan_mode takes the reset ports straight to the registers, so that the tester controls them"
