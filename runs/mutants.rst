@@ -31,7 +31,8 @@ mutant  survivor
 Mutant 8 only shows when a fit ends at its pass limit and a later frame
 fills the same buffer: the last pass then leaves stale valid words. The
 sector case now stops every fit at three passes, so its eight frames refill
-both buffers after such a pass. The others still need tests: mutant 10 a
+both buffers after such a pass, and the whole sign-off run that followed
+caught it: 25 of 30 (83.3%). The others still need tests: mutant 10 a
 star whose brightest corner equals the background threshold, mutant 20 a
 result FIFO full while the reader drains, and mutants 0 and 9 lines of sight
 whose lengths reach those shift values. The miss stands in the open items
