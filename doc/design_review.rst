@@ -42,22 +42,23 @@ the second.
      - high
      - The macros are clocked about 0.8 ns early and their ``A_DOUT`` capture
        flops stay on the normal tree. Delay cells take the rest at the fast corner.
-     - hold reports to every ``A_DIN``, ``A_ADDR`` and ``A_MEN`` pin after the
-       clock tree (not yet run)
+     - hold reports to every ``A_DIN``, ``A_ADDR`` and ``A_MEN`` pin and the
+       ``A_DOUT`` setup paths after the clock tree, layout run R23
    * - R4
      - The link strip was too small for its logic, and the standing star list
        faced its pins to the die edge.
      - high
      - A 270 um strip, with ``u_sl`` at R270 against the east edge and its pins
        west.
-     - floorplan check script; placement density report
+     - layout check script on R23 (orientation and pin side); placement of R22
    * - R5
      - The fit engine's region came to 54 to 67% local density around its
        one-cycle accumulator loops.
      - medium
      - The spine's rows are swapped so the gap opens to the south band, and every
        region has a density cap, the fit engine's at 52%.
-     - placement density report and congestion map
+     - region density caps at placement and the congestion map, runs R14 to R22
+       (no congested place at global route in R22)
    * - R6
      - Gating the fit engine while a frame fills, or a bank while its buffer is
        fitted, stops both in back-to-back streaming.
@@ -65,7 +66,9 @@ the second.
      - Gates follow activity. The fit engine runs from the frame's last beat until
        its results are handed over, and a bank's port registers whenever an
        access is pending.
-     - bench run ``workload``; assertion in ``edge_bank``
+     - bench run ``workload`` in RTL and in gate-level simulation of the
+       synthesized and final netlists with the real gate cell (sign-off on R23);
+       assertion in ``edge_bank``
    * - R7
      - A noisy lit surface gives a 3x3 maximum on one pixel in nine and fills the
        star list before the real stars below it.
@@ -101,7 +104,8 @@ the second.
      - Every stage takes its parameters when the start-of-frame marker reaches
        it. The fit engine captures its parameters at the frame's last beat and is
        clocked from then on.
-     - bench run ``workload`` (configuration changed between the frames)
+     - bench run ``sectors`` (a SUN packet staged while the previous frame
+       streams, before each of eight back-to-back frames)
    * - S2
      - After a core reset the parser dropped words up to the next
        ``s_cfg_tlast`` even when no packet had been cut, so the first valid

@@ -20,3 +20,4 @@ R18,as R16 with the spine channels 10 um wide and closed below Metal5,global rou
 R20,as R18 with strips at the spine's ends and routes by congestion,detailed route (gate set aside),0.629 (global route),0.000,0.053 (fast),not recorded,0,1496876,r14_spine_crossings.rst
 R21,as R20 with no rows in the strips,finish,0.731,0.000,0.053 (fast),not recorded,0,1503653,r14_spine_crossings.rst
 R22,current RTL (scan-inserted cells 1353671 um2) from a clean build,GDS,0.731,0.000,0.053 (fast),0.0968,0,1503653,r22_full_flow.rst
+R23,as R22 with the flow's own nets named apart from their cells,GDS,0.731,0.000,0.053 (fast),0.0968,0,1503653,r22_signoff.rst
