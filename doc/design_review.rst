@@ -1,6 +1,6 @@
-=======================
+========================
 Arundo-RNP design review
-=======================
+========================
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and a second reading of the plan against the

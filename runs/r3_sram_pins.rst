@@ -12,19 +12,19 @@ against 1,177 in a comparison run with the macros on the register tree.
 
 Worst hold slack by pin group (ns):
 
-========== ========== ========== ========== ========== ========== ==========
-macro      A_DIN slow A_ADDR slow A_MEN slow A_DIN fast A_ADDR fast A_MEN fast
-========== ========== ========== ========== ========== ========== ==========
-u_el0      0.381      0.361      0.927      0.152      0.128      0.340
-u_el1      0.391      0.502      1.018      0.153      0.183      0.378
-u_el2      0.144      0.233      0.766      0.116      0.141      0.338
-u_el3      0.207      0.435      0.993      0.124      0.209      0.417
-u_grb0     0.219      0.285      0.748      0.099      0.112      0.283
-u_grb1     0.297      1.191      1.419      0.151      0.479      0.562
-u_lb0      0.116      0.309      0.842      0.053      0.096      0.315
-u_lb1      0.361      0.869      1.380      0.169      0.345      0.544
-u_sl       0.456      1.705      2.624      0.255      0.686      1.037
-========== ========== ========== ========== ========== ========== ==========
+======= =========== =========== =========== =========== =========== ===========
+macro   A_DIN slow  A_ADDR slow A_MEN slow  A_DIN fast  A_ADDR fast A_MEN fast
+======= =========== =========== =========== =========== =========== ===========
+u_el0   0.381       0.361       0.927       0.152       0.128       0.340
+u_el1   0.391       0.502       1.018       0.153       0.183       0.378
+u_el2   0.144       0.233       0.766       0.116       0.141       0.338
+u_el3   0.207       0.435       0.993       0.124       0.209       0.417
+u_grb0  0.219       0.285       0.748       0.099       0.112       0.283
+u_grb1  0.297       1.191       1.419       0.151       0.479       0.562
+u_lb0   0.116       0.309       0.842       0.053       0.096       0.315
+u_lb1   0.361       0.869       1.380       0.169       0.345       0.544
+u_sl    0.456       1.705       2.624       0.255       0.686       1.037
+======= =========== =========== =========== =========== =========== ===========
 
 Worst setup slack of the read paths, ``A_DOUT`` to its capture flop, at the
 slow corner (ns): u_el0 1.717, u_el1 1.641, u_el2 1.611, u_el3 1.730, u_grb0

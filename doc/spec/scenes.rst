@@ -30,7 +30,7 @@ Body coverage
 
    and a subsample lies on the body when Q(u, v) < 0. The coverage k (0 to
    16) is the number of such subsamples. The coefficients always satisfy
-   (|A| + |B| + |C|)·2^26 + (|D| + |E|)·2^13 + |F| <= 2^60, so no product,
+   ``(|A| + |B| + |C|)·2^26 + (|D| + |E|)·2^13 + |F| <= 2^60``, so no product,
    partial sum or difference of two values of Q leaves the 64-bit range. The
    testbench may therefore evaluate Q by forward differences along a line and
    get the same integers.
