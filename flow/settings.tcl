@@ -2,12 +2,13 @@
 
 # Outline
 # The core holds the scan-inserted cells at 52% of the area left beside the macros, 1.6 times as wide as high.
-# The first synthesis of the whole RTL gave 1.402 mm2 of scan-inserted cells beside 1.022 mm2 of macros:
-# 1.402 / 0.52 + 1.022 = 3.717 mm2, so 2439.36 um (5082 sites) by 1523.34 um (403 rows).
+# The outline is fixed at RTL freeze from the scan-inserted netlist: 1,353,671 um2 of cells beside
+# 1,021,651 um2 of macros, 1.354 / 0.52 + 1.022 = 3.625 mm2, which on the site grid is 2408.16 um
+# (5017 sites) by 1504.44 um (398 rows): 52.0% and 1.601 to 1.
 set target_utilization 0.52
 set core_aspect 1.6
-set core_width 2439.36
-set core_height 1523.34
+set core_width 2408.16
+set core_height 1504.44
 # Margins keep the core on the site grid: 0.48 um across and 3.78 um rows.
 set core_margin_x 10.08
 set core_margin_y 11.34
