@@ -11,7 +11,7 @@ ROUTE_MOST_OVERFLOW ?= 0
 ROUTE_LEAST_SLACK ?= -0.4
 
 BACKEND_COMMON := $(COMMON_SCRIPTS) flow/backend_settings.tcl flow/stage_figures.tcl flow/sram_reports.tcl
-CTS_SCRIPTS := flow/cts.tcl flow/early_clock.tcl flow/clock_groups.tcl
+CTS_SCRIPTS := flow/cts.tcl flow/early_clock.tcl flow/clock_groups.tcl flow/port_buffers.tcl
 
 .PHONY: cts global-route route finish gds backend-table equiv-final picture-routed
 
@@ -61,7 +61,7 @@ $(BACKEND)/routed.def: $(BACKEND)/route.inputs
 	@grep '^detailed route\|^figures' $(BACKEND)/route.log
 
 # Final database, DEF, netlist and SDC, with timing on extracted wires
-$(BACKEND)/finish.inputs: $(BACKEND)/routed.def $(BACKEND_COMMON) flow/finish.tcl FORCE
+$(BACKEND)/finish.inputs: $(BACKEND)/routed.def $(BACKEND_COMMON) flow/finish.tcl flow/port_buffers.tcl FORCE
 	$(call stamp)
 
 $(BACKEND)/final.def: $(BACKEND)/finish.inputs

@@ -153,6 +153,9 @@ set_dont_use $hold_delay_cells
 set hold_cells_added [expr {[llength [$block getInsts]] - $cells_before}]
 puts "hold repair: $hold_cells_added cells"
 
+source flow/port_buffers.tcl
+buffer_left_ports
+
 detailed_placement
 check_placement
 global_connect

@@ -25,7 +25,10 @@ write_sdc $out_dir/final.sdc
 # Timing on extracted wires
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 set routed [read_stage_figures $out_dir/routed.figures]
-write_stage_figures $out_dir/final.figures final [dict filter $routed key drc antennas]
+source flow/port_buffers.tcl
+set final_extra [dict filter $routed key drc antennas]
+dict set final_extra unbuffered_ports [llength [unbuffered_ports]]
+write_stage_figures $out_dir/final.figures final $final_extra
 report_sram_pins $out_dir/final_sram_pins.txt
 puts [sram_pin_summary]
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -format end > $out_dir/final_setup_ends.txt
