@@ -18,11 +18,22 @@ foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Global routes
+# Routes from scratch
 # Routes follow congestion alone. Routed by slack as well, the nets that cross the spine crowded round its
-# corners and left gcell edges over capacity after every pass.
-global_route -allow_congestion -critical_nets_percentage 0 -congestion_report_file $out_dir/congestion.rpt
-estimate_parasitics -global_routing
+# corners and left gcell edges over capacity after every pass. A route that ends clean keeps the markers of
+# the route before it and writes them to its report, so each route starts with both cleared.
+proc route_from_scratch {} {
+    set category [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$category ne "NULL"} {
+        odb::dbMarkerCategory_destroy $category
+    }
+    file delete -force $::out_dir/congestion.rpt
+    global_route -allow_congestion -critical_nets_percentage 0 -congestion_report_file $::out_dir/congestion.rpt
+    estimate_parasitics -global_routing
+}
+
+# Global routes
+route_from_scratch
 report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
@@ -37,9 +48,7 @@ global_route -end_incremental
 # Routes again from scratch
 # The update after repair reroutes only round the touched nets, and it left gcell edges over capacity
 # where a whole route leaves none. The router writes its report only when some edge is over capacity.
-file delete -force $out_dir/congestion.rpt
-global_route -allow_congestion -critical_nets_percentage 0 -congestion_report_file $out_dir/congestion.rpt
-estimate_parasitics -global_routing
+route_from_scratch
 
 # Hold repair on the routes
 # The routes are made from scratch once more after it, for the same reason.
@@ -47,9 +56,7 @@ set hold_before [llength [$block getInsts]]
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_delay_cells
-file delete -force $out_dir/congestion.rpt
-global_route -allow_congestion -critical_nets_percentage 0 -congestion_report_file $out_dir/congestion.rpt
-estimate_parasitics -global_routing
+route_from_scratch
 set hold_cells_added [expr {[llength [$block getInsts]] - $hold_before}]
 set repair_cells [expr {[llength [$block getInsts]] - $cells_before}]
 puts "repair on the routes: $repair_cells cells, $hold_cells_added of them for hold"
@@ -61,14 +68,11 @@ check_placement
 # Overflow
 # The route may end with overflow, so that its congestion can be looked at; make stops there.
 set overflow 0
-if {[file exists $out_dir/congestion.rpt]} {
-    set congestion [open $out_dir/congestion.rpt]
-    foreach line [split [read $congestion] \n] {
-        if {[string match "violation*" $line]} {
-            incr overflow
-        }
-    }
-    close $congestion
+set category [$block findMarkerCategory "Global route"]
+if {$category ne "NULL"} {
+    set overflow [$category getMarkerCount]
+} else {
+    file delete -force $out_dir/congestion.rpt
 }
 puts "global route: $overflow congested places"
 
