@@ -122,10 +122,11 @@ picture: $(FLOW)/placed.def
 check-flow: place check-constraints check-layout check-layout-fails equiv early
 
 include flow/backend.mk
+include flow/handoff.mk
 include signoff/own_checks.mk
 
-# Sign-off's checks of the design files and the testbench, then mutants once the testbench passes
-SIGNOFF_FUNCTION := lock,design,bench,mutants
+# Sign-off's checks of the design files and the testbench, mutants, and coverage from RTL freeze on
+SIGNOFF_FUNCTION := lock,design,bench,mutants,coverage
 
 # Mutants repeat the bench's runs many times, so they get more cores than a layout stage.
 BENCH_JOBS := 8
@@ -133,11 +134,14 @@ BENCH_JOBS := 8
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION) -j $(BENCH_JOBS) --out build/signoff/bench
 
-# The whole sign-off: the layout to GDS, the command's every check and the project's own
+# The whole sign-off: the layout to GDS and its hand-off views, the command's every check and the project's own
+# The project's checks run even when the command fails, and either failure fails the target.
+SIGNOFF_JOBS := 10
+
 .PHONY: signoff
-signoff: gds
-	-signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/arundo
-	$(MAKE) -k own-checks
+signoff: gds views
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/arundo || status=1; \
+		$(MAKE) -k own-checks || status=1; exit $$status
 
 # The test command of continuous integration
 ci: bench bench-sim check-flow
