@@ -12,6 +12,7 @@ import arundo_model
 import control
 import fit
 import scene
+import star
 
 GENERATOR = 'model/gen_cases.py'
 
@@ -207,6 +208,23 @@ def place_stars(random, count, covered_maps, rows=(8, 1016), columns=(8, 1016), 
     return stars
 
 
+def corner_star(case_scene, x, y, fraction=28):
+    """Star centred on pixel (x, y) whose brightest corner, the pixel below and to the right, equals the
+    background threshold. The corner test must reject it, and a threshold one higher would accept it."""
+    image = scene.render(case_scene, 0)
+    weight = (64 + fraction) ** 2
+    flux = -(-(BACKGROUND_THRESHOLD - int(image[y + 1, x + 1])) * 65536 // weight)
+    star_entry = (64 * x + fraction, 64 * y + fraction, flux)
+
+    image = scene.render(dict(frames=case_scene['frames'], stars=case_scene['stars'] + [star_entry]), 0)
+    corners = [int(image[y + dy, x + dx]) for dy in (-1, 1) for dx in (-1, 1)]
+    word1 = STAR_THRESHOLD | (BACKGROUND_THRESHOLD << 16)
+    if (max(corners) != BACKGROUND_THRESHOLD or (x, y) in star.detect(image, word1)
+            or (x, y) not in star.detect(image, word1 + (1 << 16))):
+        raise ValueError(f'no star at ({x}, {y}) with its corner on the background threshold')
+    return star_entry
+
+
 # Cases
 
 def workload():
@@ -263,7 +281,7 @@ def limb2048():
 
 def horizon():
     """Nearly straight horizon along line 60 of a large body seen from low altitude, so the queues
-    overflow."""
+    overflow. A star above the horizon has its brightest corner on the background threshold."""
     axes = tuple(200 * a for a in AXES)
     attitude = scene.rotation(0.2, 1.2, 0.4)
     light, sun_words = sun_direction(90)
@@ -273,10 +291,14 @@ def horizon():
     for radius in (3000, 6000, 10000, 16000, 25000):
         position = place_body(attitude, light, (512, 60.6), radius, position, axes)
 
-    # The prior is off by a few percent of the altitude, not of the range
-    entries = configuration(attitude, starting_position(position, 0.5), sun_words, 2e-5, axes)
+    # The prior is off by a few percent of the altitude, not of the range. The convergence word is 27, five
+    # bits long, so that its conversion takes the scalar rounding's shift of 39 places.
+    entries = configuration(attitude, starting_position(position, 0.5), sun_words, 8e-5, axes)
     frame, covered = body_frame(len(entries), 0x0112_2334, attitude, position, light, axes=axes)
     stars = place_stars(np.random.default_rng(4), 3, [covered], rows=(8, 45))
+
+    # Above the first star found, so that every probe of the reset runs holds it
+    stars.append(corner_star(dict(frames=[frame], stars=stars), 300, 6))
     return dict(scene=dict(frames=[frame], stars=stars), entries=entries, truth=[position])
 
 

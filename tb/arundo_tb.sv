@@ -17,6 +17,8 @@ module arundo_tb;
   localparam string DIRECTED_CASE = "horizon";
   localparam string BACKPRESSURE_CASE = "stars_lit";
   localparam int RESULT_FIFO_WORDS = 16;
+  localparam int SLOW_DRAIN_EDGES = 16;
+  localparam int SLOW_DRAIN_WORDS = 8;
 
   // Run arguments
   string test_name = "workload";
@@ -985,6 +987,18 @@ module arundo_tb;
     check_cut_packet(find_packet(4), 5, 4, 1, 0, "frame 4 after the dropped frame");
   endtask
 
+  // Takes the rest of an open packet one word at a time, and gives the packer time to fill the FIFO after each
+  task automatic drain_slowly(int gap_edges);
+    while (packet_open) begin
+      repeat (gap_edges)
+        @(posedge clk_link);
+      res_hold = 1'b0;
+      @(posedge clk_link);
+      res_hold = 1'b1;
+    end
+    res_hold = 1'b0;
+  endtask
+
   // The link holds a star list long enough that the result FIFO fills and the packer still has words to read
   task automatic run_backpressure();
     logic [31:0] expected[$];
@@ -1024,7 +1038,10 @@ module arundo_tb;
         res_hold = 1'b1;
         note($sformatf("m_res_tready held low after star %0d of %0d for %.0f ns", stars / 2, stars, hold_ns));
         #(hold_ns);
-        res_hold = 1'b0;
+
+        // The FIFO is then full at each read pointer value in turn, which a wrong full flag would overrun
+        note($sformatf("rest of the packet taken one word every %0d link cycles", SLOW_DRAIN_EDGES + 1));
+        drain_slowly(SLOW_DRAIN_EDGES);
         while (packets.size() < 1)
           wait_core(64);
         wait_core(200);
@@ -1038,9 +1055,9 @@ module arundo_tb;
       fail($sformatf("%0d result packets, expected those of frames 0 and 2", packets.size()));
     foreach (packets[p])
       check_packet_form(p);
-    if (2 * stars - 2 * (stars / 2) <= RESULT_FIFO_WORDS + 1)
-      fail($sformatf("frame 0 found %0d stars, too few to leave the packer waiting behind a full result FIFO",
-                     stars));
+    if (2 * stars - 2 * (stars / 2) <= RESULT_FIFO_WORDS + 1 + SLOW_DRAIN_WORDS)
+      fail($sformatf("frame 0 found %0d stars, too few to keep the result FIFO full for %0d words of the slow drain",
+                     stars, SLOW_DRAIN_WORDS));
 
     expect_with_counts(0, 0, 0, 0, expected);
     void'(compare_packet(find_packet(0), expected, "frame 0 after the hold: "));
