@@ -10,7 +10,9 @@ import numpy as np
 
 import arundo_model
 import control
+import edge
 import fit
+import front
 import scene
 import star
 
@@ -329,11 +331,28 @@ def texture():
     return dict(scene=dict(frames=[frame], stars=stars), entries=entries, truth=[position])
 
 
+def middle_limb_point(case_scene, index, entries):
+    """Coordinates (a, b) of the middle valid word of a frame's edge list, with the configuration that
+    the entries leave active."""
+    state = control.Config()
+    control.apply_packets(entries, state)
+    state.frame_start()
+    sun = state.active['sun']
+    projection = front.projection(scene.render(case_scene, index), sun[0])
+    threshold = arundo_model.signed16(state.active['thresholds'][0])
+    words = edge.edge_list(projection, sun[0], sun[1], threshold)['words']
+    valid = [w for w in words if w >> 63]
+    word = valid[len(valid) // 2]
+    return int(edge.wrap_key(word >> 45)), int(edge.wrap_key(word >> 27))
+
+
 def config():
-    """Only the second SUN packet and the complete packets before it decide the frame's result."""
+    """Only the second SUN packet and the complete packets before it decide the first frame's result. The
+    second frame is fitted with a needle-shaped body along the optical axis and the principal point on one
+    of its limb points."""
     attitude = scene.rotation(0.9, -1.1, -0.3)
     position = guess_towards(540, 470, 5.0)
-    _, first_sun = sun_direction(0)
+    first_light, first_sun = sun_direction(0)
     light, second_sun = sun_direction(135)
 
     entries = configuration(attitude, starting_position(position), first_sun)
@@ -346,7 +365,30 @@ def config():
 
     frame, covered = body_frame(len(entries), 0xC0F1_6000, attitude, position, light)
     stars = place_stars(np.random.default_rng(7), 6, [covered])
-    return dict(scene=dict(frames=[frame], stars=stars), entries=entries, truth=[position])
+
+    # Light along +x, a focal length of 1,024 px and inverse semi-axes of few significant bits make the
+    # composed matrix exact, so the line of sight through the principal point has no x or y part. Its z part
+    # of 1,536 sweep units takes a long semi-axis of 87,381 units, far outside the specified range, within
+    # which every line of sight is at least 2^15 units long.
+    sun_entries = packet(TYPE['sun'], first_sun)
+    needle_frame, _ = body_frame(0, 0xC0F1_6001, attitude, position, first_light)
+    case_scene = dict(frames=[frame, needle_frame], stars=stars)
+    a, b = middle_limb_point(case_scene, 1, entries + sun_entries)
+    entries += sun_entries
+    entries += packet(TYPE['camera'], fit.encode_camera(1024.0, 1024.0, a / 64, b / 64))
+    entries += packet(TYPE['body'], fit.encode_body((1 / 128, 1 / 128, 2**18 / 3), np.eye(3)))
+    entries += packet(TYPE['position'], fit.encode_position([0.02, 0.01, 5.0]))
+    needle_frame['config_entries'] = len(entries)
+
+    state = control.Config()
+    control.apply_packets(entries, state)
+    state.frame_start()
+    unit = fit.ScalarUnit(state.active)
+    unit.run(fit.COMPOSE)
+    sight = [a * unit.k[2 * i] + b * unit.k[2 * i + 1] + unit.w[i] for i in range(3)]
+    if sight != [0, 0, 1536]:
+        raise ValueError(f'line of sight {sight} through the principal point')
+    return dict(scene=case_scene, entries=entries, truth=[position, position])
 
 
 CASES = dict(workload=workload, sectors=sectors, limb2048=limb2048, horizon=horizon,

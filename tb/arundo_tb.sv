@@ -1456,7 +1456,7 @@ module arundo_tb;
       "config": begin
         res_ready_percent = 60;
         cfg_gap_percent = 30;
-        run_named_case("config", 1);
+        run_named_case("config", 2);
       end
       "framing": run_framing();
       "backpressure": run_backpressure();
