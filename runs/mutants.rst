@@ -37,3 +37,66 @@ star whose brightest corner equals the background threshold, mutant 20 a
 result FIFO full while the reader drains, and mutants 0 and 9 lines of sight
 whose lengths reach those shift values. The miss stands in the open items
 with its figure.
+
+Tests for the last five survivors
+=================================
+
+Each survivor got a test of its own inside the existing runs, which stay at
+twelve. Sign-off's mutation check on the tests of commit a4c15b0 then caught
+29 of 30 (96.7%), and 25 of 30 (83.3%) with the bench's five runs alone. In
+control logic it caught 18 of 20 (90%), where mutants 104 and 106 still
+survive. The draw was the same as before.
+
+======  =====================  ==================================================
+mutant  caught by              test
+======  =====================  ==================================================
+0       ``config``             second frame with a line of sight of 1,536 units
+9       ``framing``            convergence word of five bits in the horizon case
+10      ``reset_link``         star with its brightest corner on the background
+                               threshold in the horizon case
+20      ``backpressure``       slow drain of the held packet
+19      survives               none possible, see below
+======  =====================  ==================================================
+
+Mutant 10 needs a star whose brightest corner equals an even background
+threshold. The horizon case now holds one above its first star, with the flux
+chosen so that the pixel below and to the right of the centre is exactly
+1,000. The star unit must reject it, and a threshold one higher would list
+it. It lies in every probe of the reset runs and in the first four frames of
+the framing run, so the bench catches this mutant on its own.
+
+Mutant 9 needs a rounding from a five-bit integer, which only a load of a
+small configuration word or accumulator gives. The horizon case now asks for convergence
+at 8e-5, whose word is 27, and its fit converges after three passes. With the
+mutant the word converts to a negative threshold, so the fit runs all eight
+passes.
+
+Mutant 20 makes the write side of the result FIFO see the read pointer three
+or one ahead when the read pointer is 4 or 5 modulo 8, and so overwrite
+unread words once the FIFO is full. The long hold of the backpressure run
+stops the reader at 41, where the pointer is read correctly. The run now
+takes the rest of the held packet one word every 17 link cycles, so the
+packer fills the FIFO again after each word. Once the reader stands at 44 the
+mutant overwrites unread words, and the packet ends sixteen words early.
+
+Mutant 0 needs a line of sight whose largest component lies below 2^11
+sweep units. Within the specified ranges (focal lengths of 256 px and more,
+semi-axes from 1/256 to 256 units and a rotation for the attitude) every line
+of sight is at least 2^15 units long, so no physical scene reaches it. The
+config case therefore has a second frame fitted with a needle-shaped body of
+semi-axes 1/128, 1/128 and 87,381 units along the optical axis, an identity
+attitude, light along +x, a focal length of 1,024 px and the principal point
+on one of the frame's limb points. That makes the composed matrix exact, and
+the limb point's line of sight is (0, 0, 1,536). The mutant normalizes it by
+41 places in place of 33, which leaves nothing of it, and the point's unit
+vector becomes zero. The fit of that frame means nothing, but the design and
+the model agree on it word for word.
+
+Mutant 19 leaves the chain of upper-half flags in the sweep without reset.
+That chain only shifts in sweep periods, and the stage that a point's Newton
+step reads was loaded from the same point's seed earlier in the same sweep.
+A value left from before the sweep reaches only the slots ahead of the first
+point, whose words are never written, so at most it changes the data pins of
+the edge-list macros while they are idle. No input can show it at a port.
+Sign-off did not set it aside, so it stays a survivor, and it passed every
+run of the bench and of the extra bench.
