@@ -3,7 +3,7 @@
 # run east to west over the SRAMs that lie flat. TopMetal2 is left to the chip.
 #
 # Pitch: the workload's 100 mW at 1.2 V is 83 mA. With a TopMetal1 strap pair every 100 um, each of the
-# 24 straps of a net carries about 3.5 mA over the 1.52 mm core height. Fed only at its two ends, a 4 um
+# 24 straps of a net carries about 3.5 mA over the 1.50 mm core height. Fed only at its two ends, a 4 um
 # strap (0.021 ohm a square, 8 ohm end to end) drops 3.5 mA x 8 ohm / 8 = 3.5 mV, 0.3% of the supply. The
 # Metal1 rails between straps add under 0.1 mV, so most of the 3% is left to the chip's own grid.
 
