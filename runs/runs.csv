@@ -21,3 +21,4 @@ R20,as R18 with strips at the spine's ends and routes by congestion,detailed rou
 R21,as R20 with no rows in the strips,finish,0.731,0.000,0.053 (fast),not recorded,0,1503653,r14_spine_crossings.rst
 R22,current RTL (scan-inserted cells 1353671 um2) from a clean build,GDS,0.731,0.000,0.053 (fast),0.0968,0,1503653,r22_full_flow.rst
 R23,as R22 with the flow's own nets named apart from their cells,GDS,0.731,0.000,0.053 (fast),0.0968,0,1503653,r22_signoff.rst
+R24,RTL of R22 in the outline fixed at 52% with port buffers after hold repair,GDS,0.845,0.000,0.072 (fast),0.0973,0,1492444,r24_frozen_outline.rst
