@@ -9,9 +9,9 @@ behaviour behind them in *Arundo-RNP specification*.
 Outline and pins
 ================
 
-The block is a rectangle of 2459.52 x 1546.02 um with a core of
-2439.36 x 1523.34 um. The outline was sized from the first synthesis of the
-whole RTL and is not yet frozen. The pixel port, ``clk_core`` and
+The block is a rectangle of 2428.32 x 1527.12 um (3.708 mm²) with a core
+of 2408.16 x 1504.44 um. The outline is fixed, and revision B keeps it and
+its pins. The pixel port, ``clk_core`` and
 ``rst_core_n`` enter the west edge at the height of the south band. The
 configuration and result ports, ``clk_link`` and ``rst_link_n`` use the east
 edge above and below the standing star list. The scan ports are on the south
@@ -47,6 +47,29 @@ pixel port and 7.2 ns on the link ports).
 Views
 =====
 
-The flow builds the GDS, the final netlist and DEF, and the SDC of the
-routed block. The LEF abstract and the Liberty timing views of the block are
-not built yet.
+``make views`` writes the hand-off views of the routed block to
+``build/handoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``arundo.gds``
+     - the layout, with the kit's cell and SRAM layouts merged in
+   * - ``arundo.lef``
+     - the abstract: pins, and every layer that the block uses blocked over the whole die
+   * - ``arundo_slow.lib``, ``arundo_typ.lib``, ``arundo_fast.lib``
+     - timing models at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C
+   * - ``arundo.v``
+     - the final netlist, without fill cells
+   * - ``arundo.spef``
+     - the parasitics of the routed wires
+   * - ``arundo.sdc``
+     - the functional constraints of the routed block
+
+Each timing model is written in a session of its own, with only its corner
+loaded, and without the block's own driving cell on the inputs, so the
+chip's drivers count once. The models leave out path exceptions that use
+``-through`` or ``-to``, which are the crossing bounds inside the block, so
+they are slightly tighter than the block itself.

@@ -110,6 +110,11 @@ each unit's section).
 
 .. include:: spec/scenes.rst
 
+Floorplan and clocking
+======================
+
+.. include:: spec/floorplan.rst
+
 Sizes and margins
 =================
 

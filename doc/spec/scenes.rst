@@ -191,7 +191,9 @@ Cases
    * - ``horizon``
      - 1
      - A nearly straight horizon along line 60, from a large body seen at
-       low altitude. Candidates are dropped and counted.
+       low altitude. Candidates are dropped and counted. One star's
+       brightest corner equals the background threshold exactly, so it is
+       rejected, and the fit converges after three passes.
    * - ``stars_lit``
      - 1
      - A noisy lit body above most of the stars. The star list is checked
@@ -203,8 +205,13 @@ Cases
        before its limb near x = 800. The limb survives through the same-scan
        merge in the queue.
    * - ``config``
-     - 1
+     - 2
      - Two SUN packets, a THRESHOLDS packet that ends early, a POSITION
        packet that runs long, an unknown type and a BOUNDS packet, then a
        frame. Its result differs if any of them but the second SUN packet
-       were applied.
+       were applied. The second frame is configured outside the specified
+       ranges, with a needle-shaped body along the optical axis and the
+       principal point on a limb point, so that point's line of sight is
+       1,536 sweep units long and its normalizing shift reaches 33. That
+       fit has no physical meaning, and the RTL must still match the model
+       word for word.
