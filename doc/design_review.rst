@@ -43,14 +43,15 @@ the second.
      - The macros are clocked about 0.8 ns early and their ``A_DOUT`` capture
        flops stay on the normal tree. Delay cells take the rest at the fast corner.
      - hold reports to every ``A_DIN``, ``A_ADDR`` and ``A_MEN`` pin and the
-       ``A_DOUT`` setup paths after the clock tree, layout run R23
+       ``A_DOUT`` setup paths after the clock tree, layout runs R23 and R24
    * - R4
      - The link strip was too small for its logic, and the standing star list
        faced its pins to the die edge.
      - high
      - A 270 um strip, with ``u_sl`` at R270 against the east edge and its pins
        west.
-     - layout check script on R23 (orientation and pin side); placement of R22
+     - layout check script on R23 and R24 (orientation and pin side); placement
+       of R22
    * - R5
      - The fit engine's region came to 54 to 67% local density around its
        one-cycle accumulator loops.
@@ -58,7 +59,7 @@ the second.
      - The spine's rows are swapped so the gap opens to the south band, and every
        region has a density cap, the fit engine's at 52%.
      - region density caps at placement and the congestion map, runs R14 to R22
-       (no congested place at global route in R22)
+       (no congested place at global route in R22 and R24)
    * - R6
      - Gating the fit engine while a frame fills, or a bank while its buffer is
        fitted, stops both in back-to-back streaming.
@@ -67,7 +68,8 @@ the second.
        its results are handed over, and a bank's port registers whenever an
        access is pending.
      - bench run ``workload`` in RTL and in gate-level simulation of the
-       synthesized and final netlists with the real gate cell (sign-off on R23);
+       synthesized and final netlists with the real gate cell (sign-off on R23
+       and R24);
        assertion in ``edge_bank``
    * - R7
      - A noisy lit surface gives a 3x3 maximum on one pixel in nine and fills the
