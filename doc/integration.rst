@@ -68,6 +68,10 @@ Views
    * - ``arundo.sdc``
      - the functional constraints of the routed block
 
+The abstract and the three timing models of the signed-off layout are also
+committed in ``views/`` (``make update-views`` copies them there), and
+sign-off's rebuilt check holds them equal to the ones that the flow builds.
+
 Each timing model is written in a session of its own, with only its corner
 loaded, and without the block's own driving cell on the inputs, so the
 chip's drivers count once. The models leave out path exceptions that use

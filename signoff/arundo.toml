@@ -4,11 +4,21 @@ design = "design.json"
 [vars]
 flow = "build/flow"
 layout = "build/backend"
+handoff = "build/handoff"
 
 [files]
 synth = "$flow/synth/arundo.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
+
+# Hand-off views committed for the chip
+[[rebuilt]]
+committed = "views/arundo.lef"
+built = "$handoff/arundo.lef"
+
+[[rebuilt]]
+committed = "views/arundo_*.lib"
+built = "$handoff/arundo_*.lib"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
