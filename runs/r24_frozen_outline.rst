@@ -116,3 +116,16 @@ SIGNOFF PASS, and the project's own checks passed after it.
 
 The lock check had nothing to compare in that checkout, which stood outside
 the project's folder. It passes in the project's own checkout.
+
+Once the abstract and the timing models were committed in ``views/``, with
+sign-off's rebuilt check on them, ``make signoff`` ran again on a clean
+checkout of commit ``1b54835`` beside the project's folder (run R26), in 63
+minutes. The layout was once more bit for bit that of R24.
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 3585 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS arundo: 31 passed; not applicable: frozen, levels, faults
