@@ -62,3 +62,8 @@ min = 2.0
 [[goal]]
 figure = "bench_fit_cycles"         # last beat of a frame to the end of its eighth pass, every scan hit
 max = 45000
+
+# Outline, fixed at RTL freeze from the scan-inserted netlist at 52% utilization
+[[goal]]
+figure = "die_area_um2"             # die 2428.32 x 1527.12 um, core 2408.16 x 1504.44 um (1.6:1)
+max = 3708400
