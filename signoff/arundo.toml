@@ -132,3 +132,31 @@ scheme = "other"
 from = ["rst_core_n", "rst_link_n"]
 modes = ["capture"]
 reason = "in the test modes scan_mode takes the reset ports straight to the registers, so that the tester controls them"
+
+# Faults of the project's own checks, each planted as the bad input that its check was seen to fail on
+[[fault]]
+name = "scan_chain_cut"
+build = "make own-plant-scan FLOW=$flow BACKEND=$layout"
+command = "make own-scan FLOW=$flow BACKEND=$layout"
+says = "scan_out[4] is"
+needs = ["$layout/final.v", "$flow/scan_chains.txt"]
+
+[[fault]]
+name = "result_last_unreset"
+patch = "tests/cases/own/unreset_result_last.patch"
+command = "make own-reset-x"
+says = "m_res_tlast x"
+
+[[fault]]
+name = "outline_off_target"
+build = "make own-plant-layout FLOW=$flow BACKEND=$layout"
+command = "make own-layout FLOW=$flow BACKEND=$layout"
+says = "FAIL utilization"
+needs = ["$layout/final.def", "$flow/floorplan.def"]
+
+[[fault]]
+name = "port_clock_detour"
+build = "make own-plant-port-clocks FLOW=$flow BACKEND=$layout"
+command = "make own-port-clocks FLOW=$flow BACKEND=$layout"
+says = "FAIL clk_core port register skew"
+needs = ["$layout/final.def"]

@@ -26,7 +26,8 @@ KIT_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
 .PHONY: own-checks own-checks-fail own-scan own-reset-x own-layout own-port-clocks \
-	own-scan-fail own-reset-x-fail own-layout-fail own-port-clocks-fail
+	own-scan-fail own-reset-x-fail own-layout-fail own-port-clocks-fail \
+	own-plant-scan own-plant-layout own-plant-port-clocks
 
 own-checks: own-scan own-reset-x own-layout own-port-clocks
 
@@ -113,3 +114,24 @@ own-port-clocks-fail:
 		openroad -exit -no_splash $(OWN_CASES)/detour_port_clock.tcl > $(OWN_BUILD)/bad/detour.log 2>&1 \
 		|| { tail -20 $(OWN_BUILD)/bad/detour.log; echo "port clocks: the bad layout could not be made"; exit 1; }
 	$(call own_check_fails,port clocks,$(OWN_BUILD)/bad/port_clocks.log,env OWN_DEF=$(OWN_BUILD)/bad/detour.def OWN_SDC=$(SDC_func) OWN_WORK=$(OWN_BUILD)/bad $(PORT_CLOCKS),^FAIL clk_core port register skew,1)
+
+# Faults planted in the layout under judgment
+# Sign-off's faults check runs these in a copy of the project and its build, then the check itself, which
+# must fail there. They damage built files, so they are never run in a working build.
+
+# Chain 4's last flop is cut off from its scan output.
+own-plant-scan:
+	@grep -q '^ *assign scan_out\[4\] = ' $(OWN_NETLIST) || { echo "no scan_out[4] assignment in $(OWN_NETLIST)"; exit 1; }
+	sed -i -E "s/^( *assign scan_out\[4\] = ).*;/\1 1'b0;/" $(OWN_NETLIST)
+
+# The layout and its floorplan become the small off-target outline.
+own-plant-layout:
+	cp $(BAD_OUTLINE) $(OWN_DEF)
+	cp $(BAD_OUTLINE) $(OWN_FLOORPLAN)
+
+# The first pixel port register takes its clock through four more buffers.
+own-plant-port-clocks:
+	@mkdir -p $(OWN_BUILD)/bad
+	OWN_DEF=$(OWN_DEF) OWN_BAD_DEF=$(OWN_BUILD)/bad/detour.def timeout $(OWN_TIMEOUT) \
+		openroad -exit -no_splash $(OWN_CASES)/detour_port_clock.tcl > $(OWN_BUILD)/bad/detour.log 2>&1
+	cp $(OWN_BUILD)/bad/detour.def $(OWN_DEF)
