@@ -26,8 +26,17 @@ add_pdn_stripe -grid core_grid -layer Metal1 -width $rail_width -followpins
 set array_supply [[[unit_macro u_sl] findITerm VDDARRAY!] getBBox]
 set array_middle [ord::dbu_to_microns [expr {([$array_supply xMin] + [$array_supply xMax]) / 2}]]
 set top_strap_offset [on_grid [expr {fmod($array_middle - $core_margin_x, $top_strap_pitch)}] 0.01]
+
+# The pattern starts with the VSS strap half a pitch west of the first VDD strap where there is room, so
+# that each net gets a strap near the west edge. Started with VDD, VSS had one strap fewer and the
+# west edge lay 130 um from its nearest VSS strap, which nearly doubled the drop on VSS there.
+set first_supply POWER
+if {$top_strap_offset >= $top_strap_pitch / 2} {
+    set top_strap_offset [expr {$top_strap_offset - $top_strap_pitch / 2}]
+    set first_supply GROUND
+}
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width $top_strap_width -pitch $top_strap_pitch \
-    -offset $top_strap_offset -starts_with POWER
+    -offset $top_strap_offset -starts_with $first_supply
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
 
 # Macros lying flat
