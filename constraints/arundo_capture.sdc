@@ -20,15 +20,14 @@ source constraints/scan_ports.sdc
 
 # Scan enable
 # The tester lowers scan_en after the last shift edge and raises it again after the capture edge, so
-# capture times it as a scan port against both test clocks, in place of holding it at 0. Its tree must then
-# settle at every scan flop's SE pin and every clock gate's test enable within the test period. Paths
-# through the scan inputs are timed here too, as in shift.
+# capture times it as a scan port, in place of holding it at 0. Its tree must then settle at every scan
+# flop's SE pin and every clock gate's test enable within the test period. Paths through the scan inputs
+# are timed here too, as in shift.
 set scan_enable [get_ports scan_en]
 set_input_delay {*}$core_outside -max $scan_core_budget $scan_enable
 set_input_delay {*}$core_outside -min 0.0 $scan_enable
-set_input_delay {*}$link_outside -max $scan_link_budget $scan_enable -add_delay
-set_input_delay {*}$link_outside -min 0.0 $scan_enable -add_delay
-# A launch of scan_en against one clock that ends at a flop of the other is the same tester edge timed a
-# second time, not a crossing between the clocks, so it is cut. Each flop keeps the launch of its own clock.
-set_false_path -from [get_clocks clk_core] -through $scan_enable -to [get_clocks clk_link]
-set_false_path -from [get_clocks clk_link] -through $scan_enable -to [get_clocks clk_core]
+
+# The link chain's flops see the same tester edge on clk_link, which sign-off keeps asynchronous to clk_core.
+# Their paths from scan_en are bounded by the test period, in place of the crossing bound, which is
+# shorter than the port's own budget. Hold between the clocks stays cut as for every crossing.
+set_max_delay $link_period -ignore_clock_latency -from $scan_enable -to [get_clocks clk_link]

@@ -114,11 +114,15 @@ Power grid
 ----------
 
 ``VDD`` and ``VSS`` are TopMetal1 straps running north to south, 4 um wide,
-one pair every 100 um, and they are the block's supply pins. Metal5 straps,
-2 um wide at a 30 um pitch, cross the Metal4 supply pins of each SRAM that
-lies flat. The standing star list's supply pins run east to west and are
-joined straight from the TopMetal1 straps above them. ``VDDARRAY!`` joins
-``VDD``. TopMetal2 is left to the chip.
+one pair every 100 um, and they are the block's supply pins. The pattern
+starts with a ``VSS`` strap 19.5 um into the core and puts each ``VDD`` strap
+50 um east of a ``VSS`` strap, the first ``VDD`` strap over the middle of the
+standing star list's array supply. Each net has 24 straps, and every cell lies
+within 90 um of a strap of each net. Metal5 straps, 2 um wide at a
+30 um pitch, cross the Metal4 supply pins of each SRAM that lies flat. The
+standing star list's supply pins run east to west and are joined straight
+from the TopMetal1 straps above them. ``VDDARRAY!`` joins ``VDD``. TopMetal2
+is left to the chip.
 
 The pitch comes from the workload's power, estimated at 100 mW, or 83 mA at
 1.2 V. Each of the 24 straps of a net then carries about 3.5 mA over the
@@ -126,5 +130,11 @@ The pitch comes from the workload's power, estimated at 100 mW, or 83 mA at
 8 ohm end to end) drops 3.5 mA x 8 ohm / 8 = 3.5 mV, 0.3% of the supply,
 which leaves most of the 3% limit to the chip's grid. Sign-off measured
 51.3 mW on the workload at the typical corner (15.4 mW in the SRAMs) and a
-static drop of 0.25% on ``VDD`` and 0.45% on ``VSS`` with the straps fed
-along their length (layout run R24).
+static drop of 0.24% on ``VDD`` and 0.23% on ``VSS`` with the straps fed
+along their length (layout run R28).
+
+The first grid started with a ``VDD`` strap, so ``VSS`` had only 23 straps
+and the west edge lay 130 um from its nearest ``VSS`` strap. The pixel port
+cells there drew their ground current over 130 um of Metal1 rail, and ``VSS``
+dropped 5.4 mV against 3.0 mV on ``VDD`` (0.45% and 0.25%, layout run R24),
+with both worst points in the same rows at the west edge.
