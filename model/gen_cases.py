@@ -230,18 +230,25 @@ def corner_star(case_scene, x, y, fraction=28):
 # Cases
 
 def workload():
-    """Lit limb along the bottom of the frame with its longest run on the last candidate line."""
+    """Lit limb along the bottom of the frame with its longest run on the last candidate line, under a sky
+    of 40 stars. The second frame's SUN packet turns the light by 20 degrees, so that its scans are not
+    parallel to the columns."""
     attitude = scene.rotation(0.35, -0.6, 0.9)
     light, sun_words = sun_direction(-90)
     position = place_body(attitude, light, (961, 1021.3), 2600, guess_towards(960, 300, 1.5))
 
     entries = configuration(attitude, starting_position(position), sun_words, convergence=0)
     frames, covered = [], []
-    for index, seed in enumerate((0x1234_5678, 0x0BAD_CAFE)):
-        frame, cover = body_frame(len(entries), seed, attitude, position, light)
-        frames.append(frame)
-        covered.append(cover)
-    stars = place_stars(np.random.default_rng(1), 5, covered)
+    frame, cover = body_frame(len(entries), 0x1234_5678, attitude, position, light)
+    frames.append(frame)
+    covered.append(cover)
+
+    light, sun_words = sun_direction(-70)
+    entries += packet(TYPE['sun'], sun_words)
+    frame, cover = body_frame(len(entries), 0x0BAD_CAFE, attitude, position, light)
+    frames.append(frame)
+    covered.append(cover)
+    stars = place_stars(np.random.default_rng(1), 40, covered)
     return dict(scene=dict(frames=frames, stars=stars), entries=entries, truth=[position, position])
 
 

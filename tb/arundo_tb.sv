@@ -878,6 +878,37 @@ module arundo_tb;
     end
   endtask
 
+  // Takes the rest of an open packet one word at a time, and gives the packer time to fill the FIFO after each
+  task automatic drain_slowly(int gap_edges);
+    while (packet_open) begin
+      repeat (gap_edges)
+        @(posedge clk_link);
+      res_hold = 1'b0;
+      @(posedge clk_link);
+      res_hold = 1'b1;
+    end
+    res_hold = 1'b0;
+  endtask
+
+  // The first packet is held just after its header until the result FIFO is full, and the rest is then taken
+  // slowly, so that the FIFO is full again at each read pointer value in turn. A wrong full flag would overrun it.
+  int first_packet_slow_words = 0;
+
+  task automatic drain_first_packet();
+    int taken;
+
+    while (!packet_open || packets.size() > 0)
+      @(posedge clk_link);
+    res_hold = 1'b1;
+    repeat (4 * RESULT_FIFO_WORDS)
+      @(posedge clk_link);
+    taken = open_packet.words.size();
+    first_packet_slow_words = int'(open_packet.words[0][15:0]) + 1 - taken;
+    note($sformatf("m_res_tready held low after word %0d, the other %0d words taken one every %0d link cycles",
+                   taken, first_packet_slow_words, SLOW_DRAIN_EDGES + 1));
+    drain_slowly(SLOW_DRAIN_EDGES);
+  endtask
+
   // Runs
   task automatic run_workload();
     longint cycles;
@@ -886,7 +917,13 @@ module arundo_tb;
     real rate;
 
     arm_watchdog(3 * FRAME_CYCLES);
+    fork
+      drain_first_packet();
+    join_none
     run_case("workload");
+    if (first_packet_slow_words <= RESULT_FIFO_WORDS + 1 + SLOW_DRAIN_WORDS)
+      fail($sformatf("only %0d words of the first packet were taken slowly, too few to keep the result FIFO full",
+                     first_packet_slow_words));
 
     cycles = longint'((frame_last_beat[$] - frame_first_beat[0]) / core_period_ns + 0.5) + 1;
     rate = 2.0 * case_scene.frame_count * FRAME_CYCLES / real'(cycles);
@@ -985,18 +1022,6 @@ module arundo_tb;
     check_star_fields(find_packet(2), 2, "frame 2: ");
     check_cut_packet(find_packet(3), 3, 3, 1, 0, "frame 3 cut by an early start of frame");
     check_cut_packet(find_packet(4), 5, 4, 1, 0, "frame 4 after the dropped frame");
-  endtask
-
-  // Takes the rest of an open packet one word at a time, and gives the packer time to fill the FIFO after each
-  task automatic drain_slowly(int gap_edges);
-    while (packet_open) begin
-      repeat (gap_edges)
-        @(posedge clk_link);
-      res_hold = 1'b0;
-      @(posedge clk_link);
-      res_hold = 1'b1;
-    end
-    res_hold = 1'b0;
   endtask
 
   // The link holds a star list long enough that the result FIFO fills and the packer still has words to read
