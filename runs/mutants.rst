@@ -100,3 +100,64 @@ point, whose words are never written, so at most it changes the data pins of
 the edge-list macros while they are idle. No input can show it at a port.
 Sign-off did not set it aside, so it stays a survivor, and it passed every
 run of the bench and of the extra bench.
+
+Mutants at a release
+====================
+
+At a release the mutation and coverage checks count only the five runs of
+``design.json``. Sign-off refuses ``--release`` together with ``--only``, so
+we ran the design, bench, mutant and coverage checks on a copy of the
+sign-off configuration without its extra bench (run ``release1``, tests of
+commit 184ea03). The draw was the same as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - main bench alone
+     - bar
+   * - mutants over all modules
+     - 27 of 30 (90%)
+     - 26 of 30
+   * - mutants in control logic
+     - 17 of 20 (85%)
+     - 14 of 20
+   * - lines
+     - 96.6% (2,196 of 2,273)
+     - 90%
+   * - branches
+     - 94.3% (1,082 of 1,148)
+     - 90%
+   * - wall time of the five runs in the bench check
+     - 25.7 s
+     - 40 s
+
+Mutant 20 is now caught by the workload, which drains its first packet one
+word every 17 link cycles once the result FIFO is full, so the FIFO is full
+at every read pointer value in turn. Mutant 6 is caught by the workload as
+well. A local copy of that mutant also failed the workload before its second
+frame and its sky changed, so the earlier release figure of 25 may have
+counted it as missed only because an extra run caught it first. That was
+not checked on the old tests.
+
+These survive the main bench:
+
+======  =====================  ==================================================
+mutant  caught by              why the main bench misses it
+======  =====================  ==================================================
+0       ``config``, extra      needs a fitted frame with a line of sight
+                               of 1,536 units, a full frame of its own
+8       ``sectors``, extra     needs a third fitted frame in a buffer whose
+                               last fit ended at its pass limit
+19      none                   no input can show it, see above
+104     none                   as before
+106     none                   as before
+107     ``sectors``, extra     needs two candidates on one scan in bank 3
+                               where the later one must lose
+======  =====================  ==================================================
+
+The workload's two frames fill buffers A and B once each, and the framing
+run fits only one frame, which converges and so ends with a bank sweep.
+Catching mutant 8 or mutant 0 in the main bench would take one more fitted
+frame, about 7 seconds, which would leave no margin under the 40 seconds
+when the machine is loaded.
