@@ -156,6 +156,10 @@ mutant  caught by              why the main bench misses it
                                where the later one must lose
 ======  =====================  ==================================================
 
+With the extra bench counted, as outside a release, the same tests catch 29
+of 30 and 18 of 20 (run ``full1``, tests of commit 1f0ed2b), and the runs
+named above catch mutants 0, 8 and 107.
+
 The workload's two frames fill buffers A and B once each, and the framing
 run fits only one frame, which converges and so ends with a bank sweep.
 Catching mutant 8 or mutant 0 in the main bench would take one more fitted
