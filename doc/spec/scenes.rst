@@ -173,11 +173,13 @@ Cases
      - what it shows
    * - ``workload``
      - 2
-     - Frames back to back, lit from below, with a candidate on each of the
-       1,022 scans that the border rules leave and all eight passes. The
-       limb's longest run lies on line 1021 and ends at the last column, so
-       both queues are full at the last beat. It gives the pixel rate and the
-       fit time.
+     - Frames back to back under a sky of 40 stars, with all eight passes.
+       The first frame is lit from below, with a candidate on each of the
+       1,022 scans that the border rules leave. Its limb's longest run lies on
+       line 1021 and ends at the last column, so both queues are full at the
+       last beat. A SUN packet staged during the first frame lights the second
+       from -70 degrees, so its scans cross the columns. The case gives the
+       pixel rate and the fit time.
    * - ``sectors``
      - 8
      - A small body lit from the middle of each sun-direction sector in turn,
