@@ -136,11 +136,13 @@ bench:
 
 # The whole sign-off: the layout to GDS and its hand-off views, the command's every check and the project's own
 # The project's checks run even when the command fails, and either failure fails the target.
+# A release run applies the release bars, where only design.json's bench counts for mutants and coverage.
 SIGNOFF_JOBS := 10
+SIGNOFF_FLAGS := --release
 
 .PHONY: signoff
 signoff: gds views
-	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/arundo || status=1; \
+	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/arundo || status=1; \
 		$(MAKE) -k own-checks || status=1; exit $$status
 
 # The test command of continuous integration
