@@ -3,7 +3,7 @@
 
 include tools/own_checks.mk
 
-OWN_BUILD := build/own
+OWN_BUILD ?= build/own
 OWN_CASES := tests/cases/own
 OWN_THREADS := 4
 OWN_TIMEOUT := 1800
@@ -113,3 +113,30 @@ own-port-clocks-fail:
 		openroad -exit -no_splash $(OWN_CASES)/detour_port_clock.tcl > $(OWN_BUILD)/bad/detour.log 2>&1 \
 		|| { tail -20 $(OWN_BUILD)/bad/detour.log; echo "port clocks: the bad layout could not be made"; exit 1; }
 	$(call own_check_fails,port clocks,$(OWN_BUILD)/bad/port_clocks.log,env OWN_DEF=$(OWN_BUILD)/bad/detour.def OWN_SDC=$(SDC_func) OWN_WORK=$(OWN_BUILD)/bad $(PORT_CLOCKS),^FAIL clk_core port register skew,1)
+
+# A later revision against revision A: the grid's special wires and vias, and the abstract's pins and outline
+OWN_START_DEF ?= build/backend/final.def
+OWN_START_LEF ?= views/arundo.lef
+OWN_LEF ?= $(HANDOFF)/arundo.lef
+GRID_EQUAL = python3 -B signoff/scripts/grid_equal.py
+ABSTRACT_PINS = python3 -B signoff/scripts/abstract_pins.py
+
+.PHONY: own-eco-checks own-eco-checks-fail own-grid own-abstract own-grid-fail own-abstract-fail
+
+own-eco-checks: own-grid own-abstract
+
+own-eco-checks-fail: own-grid-fail own-abstract-fail
+
+own-grid:
+	$(call own_check,grid as revision A's,$(OWN_BUILD)/grid_equal.log,$(GRID_EQUAL) --start $(OWN_START_DEF) --def $(OWN_DEF),^0 rules failed)
+
+own-grid-fail:
+	$(call own_check_fails,grid as revision A's,$(OWN_BUILD)/bad/grid_equal.log,$(GRID_EQUAL) --start $(OWN_CASES)/grid_start.def \
+		--def $(OWN_CASES)/grid_moved.def,^FAIL (VDD|VSS|via),3)
+
+own-abstract:
+	$(call own_check,pins as revision A's,$(OWN_BUILD)/abstract_pins.log,$(ABSTRACT_PINS) --start $(OWN_START_LEF) --lef $(OWN_LEF),^0 rules failed)
+
+own-abstract-fail:
+	$(call own_check_fails,pins as revision A's,$(OWN_BUILD)/bad/abstract_pins.log,$(ABSTRACT_PINS) --start $(OWN_CASES)/abstract_start.lef \
+		--lef $(OWN_CASES)/abstract_moved_pin.lef,^FAIL (outline|pins|pin names):,2)
