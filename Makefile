@@ -6,9 +6,18 @@ include flow/config.mk
 include tools/tools.mk
 include tools/sim.mk
 
+ifeq ($(REVISION),b)
+FLOW := $(REVB_BUILD)/flow
+BACKEND := $(REVB_BUILD)/backend
+HANDOFF := $(REVB_BUILD)/handoff
+SIGNOFF_CONFIG := signoff/arundo_revb.toml
+OWN_UTILIZATION := 0.56
+OWN_BUILD := $(REVB_BUILD)/own
+else
 FLOW := build/flow
-EQUIV_DIR := $(FLOW)/equiv
 SIGNOFF_CONFIG := signoff/arundo.toml
+endif
+EQUIV_DIR := $(FLOW)/equiv
 PICTURE := runs/arundo_placed.png
 
 .DELETE_ON_ERROR:
@@ -30,10 +39,10 @@ endef
 
 # Synthesis
 ifeq ($(strip $(RTL_FILES)),)
-$(error design.json names no RTL files)
+$(error $(DESIGN) names no RTL files)
 endif
 
-$(FLOW)/synth.inputs: design.json $(RTL_FILES) $(FLOW_SDC) $(SDC_PARTS) tools/synth.tcl FORCE
+$(FLOW)/synth.inputs: $(DESIGN) $(RTL_FILES) $(FLOW_SDC) $(SDC_PARTS) tools/synth.tcl FORCE
 	$(call stamp,$(RTL_FILES))
 
 $(FLOW)/synth/arundo.v: $(FLOW)/synth.inputs
@@ -42,12 +51,13 @@ $(FLOW)/synth/arundo.v: $(FLOW)/synth.inputs
 	@grep -v '^#' $(@D)/results.txt | head -3
 
 # Floorplan, scan flops, pins and power grid
-$(FLOW)/floorplan.inputs: $(FLOW)/synth/arundo.v $(FLOW_SDC) $(SDC_PARTS) $(COMMON_SCRIPTS) $(FLOORPLAN_SCRIPTS) FORCE
+$(FLOW)/floorplan.inputs: $(FLOW)/synth/arundo.v $(FLOW_SDC) $(SDC_PARTS) $(COMMON_SCRIPTS) $(FLOORPLAN_SCRIPTS) \
+	$(FLOORPLAN_START) FORCE
 	$(call stamp)
 
 $(FLOW)/floorplan.def: $(FLOW)/floorplan.inputs
-	FLOW_DIR=$(FLOW) NETLIST=$(FLOW)/synth/arundo.v SDC_FILE=$(FLOW_SDC) \
-		$(LAYOUT) flow/floorplan.tcl > $(FLOW)/floorplan.log 2>&1 || { tail -20 $(FLOW)/floorplan.log; exit 1; }
+	FLOW_DIR=$(FLOW) NETLIST=$(FLOW)/synth/arundo.v SDC_FILE=$(FLOW_SDC) $(if $(FLOORPLAN_START),START_DB=$(FLOORPLAN_START)) \
+		$(LAYOUT) $(FLOORPLAN_SCRIPT) > $(FLOW)/floorplan.log 2>&1 || { tail -20 $(FLOW)/floorplan.log; exit 1; }
 	@grep '^floorplan:\|^scan:' $(FLOW)/floorplan.log
 
 # Global placement, scan chains, repair and legalization
@@ -125,6 +135,51 @@ include flow/backend.mk
 include flow/handoff.mk
 include signoff/own_checks.mk
 
+# Revision B
+# Its sources are copies of rtl/ and tb/ with every patch in eco/ applied, and design_revb.json names them.
+# Its stages run this Makefile again with REVISION=b, into build/revb, after revision A's final database.
+REVB_SOURCES := $(REVB_BUILD)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+REVB_MAKE := $(MAKE) REVISION=b
+REVB_SIGNOFF_CONFIG := signoff/arundo_revb.toml
+REVB_STAGES := synth floorplan place check-flow equiv cts global-route route finish gds handoff-views update-views
+
+.PHONY: revb-design revb-sources revb-bench revb-own-checks revb-signoff $(addprefix revb-,$(REVB_STAGES))
+
+revb-design:
+	python3 eco/design_revb.py
+
+# The patched copy is made aside and synchronized by content, so that files the patches leave alone
+# keep their times.
+revb-sources:
+	python3 eco/design_revb.py --check
+	rm -rf $(REVB_SOURCES).new && mkdir -p $(REVB_SOURCES).new
+	cp -r rtl tb $(REVB_SOURCES).new/
+	@for patch in $(ECO_PATCHES); do \
+		echo "applying $$patch"; \
+		patch -d $(REVB_SOURCES).new -p1 --batch --forward --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	rsync -r --checksum --delete $(REVB_SOURCES).new/ $(REVB_SOURCES)/
+	rm -rf $(REVB_SOURCES).new
+
+$(addprefix revb-,$(REVB_STAGES)): revb-%: revb-sources $(BACKEND)/final.def
+	$(REVB_MAKE) $*
+
+ifneq ($(REVISION),b)
+views: revb-handoff-views
+endif
+
+# Sign-off's design and bench checks on the patched copy
+revb-bench: revb-sources
+	signoff run $(REVB_SIGNOFF_CONFIG) --only lock,design,bench -j $(BENCH_JOBS) --out build/signoff/revb_bench
+
+revb-own-checks: revb-sources
+	$(REVB_MAKE) -k own-checks own-eco-checks
+
+revb-signoff: revb-gds revb-handoff-views
+	status=0; signoff run $(REVB_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/arundo_revb || status=1; \
+		$(MAKE) -k revb-own-checks || status=1; exit $$status
+
 # Sign-off's checks of the design files and the testbench, mutants, and coverage from RTL freeze on
 SIGNOFF_FUNCTION := lock,design,bench,mutants,coverage
 
@@ -134,17 +189,20 @@ BENCH_JOBS := 8
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION) -j $(BENCH_JOBS) --out build/signoff/bench
 
-# The whole sign-off: the layout to GDS and its hand-off views, the command's every check and the project's own
-# The project's checks run even when the command fails, and either failure fails the target.
+# The whole sign-off of both revisions: each layout to GDS and its hand-off views, the command's every check
+# and the project's own, revision A first
+# The project's checks run even when the command fails, and any failure fails the target.
 SIGNOFF_JOBS := 10
 
 .PHONY: signoff
-signoff: gds views
+signoff: gds views revb-gds
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/arundo || status=1; \
-		$(MAKE) -k own-checks || status=1; exit $$status
+		$(MAKE) -k own-checks || status=1; \
+		signoff run $(REVB_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/arundo_revb || status=1; \
+		$(MAKE) -k revb-own-checks || status=1; exit $$status
 
 # The test command of continuous integration
-ci: bench bench-sim check-flow
+ci: bench bench-sim check-flow revb-bench own-eco-checks-fail
 
 clean-flow:
 	rm -rf $(FLOW)

@@ -1,8 +1,9 @@
 # Flow settings of arundo read by the Makefile; layout settings by stage are in flow/settings.tcl
 
 TOP := arundo
+DESIGN := design.json
 MACROS := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
-RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 
 # Constraints by mode
 MODES := func shift capture
@@ -16,3 +17,19 @@ FLOW_SDC := $(SDC_func)
 COMMON_SCRIPTS := flow/settings.tcl flow/views.tcl flow/queries.tcl flow/parasitics.tcl
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/scan_swap.tcl flow/pins.tcl flow/grid.tcl
 PLACE_SCRIPTS := flow/place.tcl flow/unit_regions.tcl flow/scan_stitch.tcl flow/ties_and_enable.tcl flow/timing_by_unit.tcl
+FLOORPLAN_SCRIPT := flow/floorplan.tcl
+FLOORPLAN_START :=
+
+# Revision B
+# It is an ECO on revision A's final database: its own netlist, synthesized and scan-inserted as revision A's,
+# placed in revision A's outline with its pins, macros and grid, then placed and routed anew. The make
+# targets of revision B run this Makefile again with REVISION=b.
+REVISION := a
+REVB_BUILD := build/revb
+REVB_START := build/backend/final.odb
+ifeq ($(REVISION),b)
+DESIGN := design_revb.json
+FLOORPLAN_SCRIPT := flow/eco_floorplan.tcl
+FLOORPLAN_SCRIPTS := flow/eco_floorplan.tcl flow/scan_swap.tcl flow/grid.tcl
+FLOORPLAN_START := $(REVB_START)
+endif

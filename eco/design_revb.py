@@ -1,0 +1,84 @@
+#!/usr/bin/env python3
+"""Writes design_revb.json: design.json with its RTL and bench files taken from the patched copy."""
+
+import argparse
+import glob
+import json
+import os
+import re
+import sys
+
+SOURCE_COPY = "build/revb/src"
+
+# Runs that a bench patch adds, beyond those of design.json
+EXTRA_RUNS = []
+
+
+def patched_files(patches):
+    """Files that the patches add and remove, as paths from the repository's root."""
+    added, removed = [], []
+    for patch in patches:
+        old = None
+        with open(patch) as text:
+            for line in text:
+                if line.startswith("--- "):
+                    old = line[4:].split("\t")[0].strip()
+                elif line.startswith("+++ ") and old is not None:
+                    new = line[4:].split("\t")[0].strip()
+                    if old == "/dev/null":
+                        added.append(re.sub(r"^b/", "", new))
+                    elif new == "/dev/null":
+                        removed.append(re.sub(r"^a/", "", old))
+                    old = None
+    return added, removed
+
+
+def relocated(files, folder, added, removed):
+    # New files go first, so that a new package stands ahead of the modules that import it.
+    new = [path for path in added if path.startswith(folder + "/") and path.endswith((".sv", ".v", ".svh", ".vh"))
+           and path not in files]
+    kept = [path for path in files if path not in removed]
+    return [f"{SOURCE_COPY}/{path}" for path in new + kept]
+
+
+def revision_b(design, patches):
+    added, removed = patched_files(patches)
+    result = dict(design)
+    result["files"] = relocated(design["files"], "rtl", added, removed)
+    bench = dict(design["bench"])
+    bench["files"] = relocated(bench["files"], "tb", added, removed)
+    bench["plusargs"] = bench["plusargs"] + EXTRA_RUNS
+    result["bench"] = bench
+    return result
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--design", default="design.json")
+    parser.add_argument("--patches", nargs="*", help="default: eco/*.patch")
+    parser.add_argument("--out", default="design_revb.json")
+    parser.add_argument("--check", action="store_true", help="fail if --out differs from what would be written")
+    arguments = parser.parse_args()
+
+    patches = sorted(glob.glob("eco/*.patch")) if arguments.patches is None else arguments.patches
+    with open(arguments.design) as text:
+        design = json.load(text)
+    wanted = json.dumps(revision_b(design, patches), indent=2) + "\n"
+
+    if arguments.check:
+        current = open(arguments.out).read() if os.path.isfile(arguments.out) else ""
+        if current != wanted:
+            print(f"FAIL {arguments.out} is not the one that eco/design_revb.py writes from {arguments.design} "
+                  f"and {len(patches)} patches; run make design_revb.json")
+            return 1
+        print(f"{arguments.out} matches {arguments.design} and {len(patches)} patches")
+        return 0
+
+    with open(arguments.out, "w") as text:
+        text.write(wanted)
+    print(f"{arguments.out} written from {arguments.design} and {len(patches)} patches")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
