@@ -16,20 +16,24 @@ EXTRA_RUNS = []
 
 def patched_files(patches):
     """Files that the patches add and remove, as paths from the repository's root."""
+    # git names a new or removed file /dev/null, diff -N keeps its path and gives a hunk from or to
+    # line 0, so the first hunk of each file decides.
     added, removed = [], []
     for patch in patches:
-        old = None
+        old = new = None
         with open(patch) as text:
             for line in text:
                 if line.startswith("--- "):
                     old = line[4:].split("\t")[0].strip()
                 elif line.startswith("+++ ") and old is not None:
                     new = line[4:].split("\t")[0].strip()
-                    if old == "/dev/null":
+                elif line.startswith("@@ ") and new is not None:
+                    hunk = re.match(r"@@ -(\d+)(?:,(\d+))? \+(\d+)(?:,(\d+))? @@", line)
+                    if old == "/dev/null" or hunk and hunk.group(1) == "0" and hunk.group(2) == "0":
                         added.append(re.sub(r"^b/", "", new))
-                    elif new == "/dev/null":
+                    elif new == "/dev/null" or hunk and hunk.group(3) == "0" and hunk.group(4) == "0":
                         removed.append(re.sub(r"^a/", "", old))
-                    old = None
+                    old = new = None
     return added, removed
 
 
@@ -69,7 +73,7 @@ def main():
         current = open(arguments.out).read() if os.path.isfile(arguments.out) else ""
         if current != wanted:
             print(f"FAIL {arguments.out} is not the one that eco/design_revb.py writes from {arguments.design} "
-                  f"and {len(patches)} patches; run make design_revb.json")
+                  f"and {len(patches)} patches; run make revb-design")
             return 1
         print(f"{arguments.out} matches {arguments.design} and {len(patches)} patches")
         return 0
