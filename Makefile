@@ -65,9 +65,9 @@ $(FLOW)/place.inputs: $(FLOW)/floorplan.def $(FLOW_SDC) $(SDC_PARTS) $(COMMON_SC
 	$(call stamp)
 
 $(FLOW)/placed.def: $(FLOW)/place.inputs
-	FLOW_DIR=$(FLOW) SDC_FILE=$(FLOW_SDC) \
-		$(LAYOUT) flow/place.tcl > $(FLOW)/place.log 2>&1 || { tail -20 $(FLOW)/place.log; exit 1; }
-	@grep '^region\|^scan\|^ties:\|^read data:\|^worst slack\|^tns' $(FLOW)/place.log
+	FLOW_DIR=$(FLOW) SDC_FILE=$(FLOW_SDC) STAGE_SCRIPT=flow/place.tcl \
+		$(LAYOUT) $(PLACE_STAGE) > $(FLOW)/place.log 2>&1 || { tail -20 $(FLOW)/place.log; exit 1; }
+	@grep '^region\|^fit cap\|^scan\|^ties:\|^read data:\|^worst slack\|^tns' $(FLOW)/place.log
 
 # Checks of the placed layout
 # Constraints of every mode, supplies and legality, then the floorplan and scan targets.

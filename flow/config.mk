@@ -19,6 +19,7 @@ FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/scan_swap.tcl flow/
 PLACE_SCRIPTS := flow/place.tcl flow/unit_regions.tcl flow/scan_stitch.tcl flow/ties_and_enable.tcl flow/timing_by_unit.tcl
 FLOORPLAN_SCRIPT := flow/floorplan.tcl
 FLOORPLAN_START :=
+PLACE_STAGE := flow/place.tcl
 
 # Revision B
 # It is an ECO on revision A's final database: its own netlist, synthesized and scan-inserted as revision A's,
@@ -32,4 +33,6 @@ DESIGN := design_revb.json
 FLOORPLAN_SCRIPT := flow/eco_floorplan.tcl
 FLOORPLAN_SCRIPTS := flow/eco_floorplan.tcl flow/scan_swap.tcl flow/grid.tcl
 FLOORPLAN_START := $(REVB_START)
+PLACE_STAGE := flow/revb_stage.tcl
+PLACE_SCRIPTS += flow/revb_stage.tcl flow/revb_regions.tcl
 endif
