@@ -47,8 +47,8 @@ pixel port and 7.2 ns on the link ports).
 Views
 =====
 
-``make views`` writes the hand-off views of the routed block to
-``build/handoff``.
+``make views`` writes the hand-off views of each revision's routed block,
+revision A's to ``build/handoff`` and revision B's to ``build/revb/handoff``.
 
 .. list-table::
    :header-rows: 1
@@ -67,6 +67,8 @@ Views
      - the parasitics of the routed wires
    * - ``arundo.sdc``
      - the functional constraints of the routed block
+   * - ``arundo_scan_chains.txt``
+     - the scan chains, their clocks, lengths and ports
 
 The abstract and the three timing models of the signed-off layout are also
 committed in ``views/`` (``make update-views`` copies them there), and
@@ -77,3 +79,63 @@ loaded, and without the block's own driving cell on the inputs, so the
 chip's drivers count once. The models leave out path exceptions that use
 ``-through`` or ``-to``, which are the crossing bounds inside the block, so
 they are slightly tighter than the block itself.
+
+Revisions
+=========
+
+Two revisions of the block share the outline, the pins and the grid.
+Revision A is signed off. Revision B adds robust weighting to the fit
+engine, about 8% more logic, and is laid out as an ECO on revision A's
+final database. Its netlist is placed in revision A's die and core, with
+the same rows, macros, pin shapes and power grid, and only the cells, the
+clock trees and the routes are new. Either revision therefore fits the same
+place in the chip's floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - RTL
+     - views
+     - committed abstract and timing models
+   * - A
+     - ``rtl/``
+     - ``build/handoff``
+     - ``views/``
+   * - B
+     - ``rtl/`` with the patches in ``eco/``
+     - ``build/revb/handoff``
+     - ``views/revb/``
+
+The views have the same file names in both folders, and the timing
+libraries are named ``arundo_slow``, ``arundo_typ`` and ``arundo_fast`` in
+both, so the chip reads one revision at a time. The header line of each
+file names its revision. Two of the project's own checks hold revision B to
+revision A: the special wires and vias of its supply nets equal revision
+A's, and its abstract has the same pins (names, directions, layers and
+shapes) and the same outline.
+
+Scan chains
+===========
+
+The scan chain file lists one chain a line, after three comment lines. For
+revision A it reads:
+
+::
+
+    # chain  clock  flops  scan_in  scan_out
+    0      clk_core   1956  scan_in[0]   scan_out[0]
+    1      clk_core   1956  scan_in[1]   scan_out[1]
+    ...
+    6      clk_core   1955  scan_in[6]   scan_out[6]
+    7      clk_link    622  scan_in[7]   scan_out[7]
+
+The columns are the chain's number, its clock port, its length in flops and
+its two ports. Chains 0 to 6 hold the ``clk_core`` flops and chain 7 the
+``clk_link`` flops, so no chain crosses a clock. A chain shifts on the
+rising edge of its clock with ``scan_mode`` and ``scan_en`` high and both
+resets high, and the first bit shifted in at ``scan_in`` appears at
+``scan_out`` after as many edges as the chain has flops. The file is written
+from the layout's stitching record, with each flop's clock traced in the
+final database back to its port. Revision B's chains are stitched from its
+own netlist, so their lengths are given in its own file.

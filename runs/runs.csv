@@ -24,3 +24,4 @@ R23,as R22 with the flow's own nets named apart from their cells,GDS,0.731,0.000
 R24,RTL of R22 in the outline fixed at 52% with port buffers after hold repair,GDS,0.845,0.000,0.072 (fast),0.0973,0,1492444,r24_frozen_outline.rst
 R25,R24 from a clean checkout (make signoff),GDS,0.845,0.000,0.072 (fast),0.0973,0,1492444,r24_frozen_outline.rst
 R26,R24 from a clean checkout with the views committed (make signoff),GDS,0.845,0.000,0.072 (fast),0.0973,0,1492444,r24_frozen_outline.rst
+R27,revision A's RTL as revision B's stand-in placed and routed from revision A's final database,GDS,0.845,0.000,0.072 (fast),0.0973,0,1492444,r27_revb_eco_standin.rst
