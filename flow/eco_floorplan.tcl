@@ -1,7 +1,4 @@
 # Floorplan of a later revision in the outline of revision A's final database
-# Die, core, rows, tracks, macros, obstructions and pin shapes are read from that database and set
-# on the new netlist as they stand there. The grid is built again by grid.tcl and must come out
-# with the same special wires and vias.
 source flow/settings.tcl
 set out_dir $::env(FLOW_DIR)
 
@@ -35,6 +32,8 @@ proc grid_shapes {block} {
 }
 
 # Revision A's floorplan
+# Die, core, rows, tracks, macros, obstructions and pin shapes are kept as they stand there, and the
+# database is cleared before the new netlist is read.
 read_db $::env(START_DB)
 set start [ord::get_db_block]
 set die [box_of [$start getDieArea]]
@@ -177,9 +176,11 @@ if {[dict size $pins]} {
     error "eco floorplan: ports of the start database missing in the new netlist: [dict keys $pins]"
 }
 
+# Grid
+# It is built again from the same rows and macros, and the stage stops unless its special wires and
+# vias equal the start's.
 source flow/grid.tcl
 
-# The grid must equal the start's
 set new_grid [grid_shapes $block]
 if {$new_grid ne $start_grid} {
     set extra 0

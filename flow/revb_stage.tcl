@@ -1,5 +1,4 @@
-# A stage of revision B: revision A's stage script, with revision B's additions read behind the scripts
-# that they follow
+# Revision A's stage script for revision B, with revision B's additions read after the scripts they follow
 set revb_additions {
     flow/unit_regions.tcl flow/revb_regions.tcl
 }

@@ -1,6 +1,4 @@
 # Scan chains of arundo for the chip's test program
-# The chains are read from the stitching record, and each flop's clock is traced in the final database
-# back to its port, so a chain that crosses a clock stops the view.
 set out_file $::env(CHAIN_FILE)
 
 read_db $::env(BACKEND_DIR)/final.odb
@@ -32,7 +30,8 @@ proc clock_port {net} {
     return $port
 }
 
-# Chains of the record: a scan_in port, its flops, then its scan_out port
+# Chains of the stitching record: a scan_in port, its flops, then its scan_out port
+# Each flop's clock is traced back to its port in the final database, and a chain on two clocks stops the view.
 set chains {}
 set record [open $::env(CHAINS)]
 foreach line [split [read $record] \n] {
