@@ -101,14 +101,63 @@ stage's limit of no congested place, the same layout had no violation, setup
 slack +0.731 ns and hold slack +0.037 ns, and sign-off's frozen check found
 no change to ports, pins, pin order or outline.
 
+On the RTL patch
+----------------
+
+Revision B's RTL patch then appeared on its own branch (commit ``4578600``),
+and we ran the stage on it without committing it here. ``make revb-sources``
+first stopped because ``design_revb.json`` lacked the patch's two new files
+(``fit_inverse_square_seed.sv`` and ``fit_weight.sv``), and ``make
+revb-design`` added them. Synthesis gave 66,370 cells and 15,197 registers,
+which the floorplan placed at exactly the target:
+
+::
+
+    floorplan: cell area 1458870 um2, macro area 1021651 um2, core 2408.16 x 1504.44 um, utilization 56.1%
+    fit cap: 535105 um2 of fit cells under a cap of 65%
+    global route: 12 congested places
+
+Nine of the congested places are horizontal, under the ``VDD`` strap at
+1379.6 um in the south band below the east end of ``u_lb1``, and three are
+at the spine's east corner. We routed the layout in detail past the stage's
+limit (``ROUTE_MOST_OVERFLOW=12``) to see what lies behind them, and it came
+out clean. Sign-off's logic, layout and timing groups then passed on it but
+for the open row of the frozen check, which sign-off now asked to remove
+(``nothing fails under the pending row arundo_revb:frozen``). The frozen
+check found no change to ports, pins, pin order or outline, against 24,291
+cells added and 16,546 removed. Every own check passed, the layout targets
+at 56.1%, and sign-off's lock, design and bench checks passed on the patched
+copy with 43,874 fit cycles.
+
+============================= ========== ===========
+figure                        stand-in   RTL patch
+============================= ========== ===========
+cells from synthesis          60,454     66,370
+utilization, scan-inserted    52.0%      56.1%
+fit cap                       52%        65%
+congested places, global      0          12
+setup slack, global route     +0.634     +0.581
+DRC after detailed routing    0          0
+setup slack, sign-off         +0.509     +0.054
+hold slack, sign-off          +0.085     +0.066
+power, workload               51.29 mW   52.20 mW
+final cells                   75,805     83,553
+============================= ========== ===========
+
+The worst setup path at sign-off lies inside the fit engine's first
+multiplier (``low_q[11]`` to ``product_q[35]``), where the router had found
++0.295 ns.
+
 Open
 ----
 
 * The RTL patch is not in, so revision B's own utilization target, the
   frozen check and the committed views of ``views/revb`` stand for revision
   A's netlist. They must be made again on the patch.
-* Revision B's real netlist may meet congestion at the spine's east corner,
-  which the trials met at 54.9%. The stage stops there, because detailed
-  routing starts only from a global route with no congested place.
-* DRC, LVS, gate-level simulation, mutants, coverage and power were not run
-  on revision B, and no whole sign-off was run on it.
+* On the RTL patch the stage stops at global routing with 12 congested
+  places, because detailed routing starts only from a global route with
+  none. Routed past that limit, the layout was clean and met timing by
+  0.054 ns at sign-off.
+* The open row of the frozen check must go once the patch is in.
+* DRC, LVS, gate-level simulation, mutants and coverage were not run on
+  revision B, and no whole sign-off was run on it.

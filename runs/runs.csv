@@ -25,3 +25,4 @@ R24,RTL of R22 in the outline fixed at 52% with port buffers after hold repair,G
 R25,R24 from a clean checkout (make signoff),GDS,0.845,0.000,0.072 (fast),0.0973,0,1492444,r24_frozen_outline.rst
 R26,R24 from a clean checkout with the views committed (make signoff),GDS,0.845,0.000,0.072 (fast),0.0973,0,1492444,r24_frozen_outline.rst
 R27,revision A's RTL as revision B's stand-in placed and routed from revision A's final database,GDS,0.845,0.000,0.072 (fast),0.0973,0,1492444,r27_revb_eco_standin.rst
+R28,revision B RTL patch (66370 cells) from revision A's final database with detailed routing past 12 congested places,GDS,0.295,0.000,0.037 (fast),0.0975,0,1613720,r27_revb_eco_standin.rst
