@@ -22,9 +22,9 @@ FLOORPLAN_START :=
 PLACE_STAGE := flow/place.tcl
 
 # Revision B
-# It is an ECO on revision A's final database: its own netlist, synthesized and scan-inserted as revision A's,
-# placed in revision A's outline with its pins, macros and grid, then placed and routed anew. The make
-# targets of revision B run this Makefile again with REVISION=b.
+# Revision B is an ECO on revision A's final database. Its netlist, synthesized and scan-inserted as revision
+# A's, takes revision A's outline, pins, macros and grid, and is placed and routed anew. Its make targets run
+# this Makefile again with REVISION=b.
 REVISION := a
 REVB_BUILD := build/revb
 REVB_START := build/backend/final.odb

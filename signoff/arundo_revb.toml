@@ -17,7 +17,7 @@ gds = "$layout/final.gds"
 [frozen]
 start = "build/backend/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "revision B replaces revision A in the chip's floorplan, which keeps the block's outline, ports and pin shapes; cells, trees and routes are new"
+reason = "revision B takes revision A's place in the chip's floorplan, which keeps the block's outline, ports and pin shapes, while its cells, trees and routes are new"
 
 # Hand-off views committed for the chip
 [[rebuilt]]
