@@ -160,4 +160,8 @@ Open
   0.054 ns at sign-off.
 * The open row of the frozen check must go once the patch is in.
 * DRC, LVS, gate-level simulation, mutants and coverage were not run on
-  revision B, and no whole sign-off was run on it.
+  revision B, and no whole sign-off was run on it. The table of recorded
+  sign-off figures has no rows of ``arundo_revb`` yet, and the first whole
+  run on the patch is the one to record.
+* A bench patch that adds files must also add them to the extra bench of
+  ``arundo_revb``, which is kept by hand.
