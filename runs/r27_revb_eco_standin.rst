@@ -101,7 +101,7 @@ stage's limit of no congested place, the same layout had no violation, setup
 slack +0.731 ns and hold slack +0.037 ns, and sign-off's frozen check found
 no change to ports, pins, pin order or outline.
 
-On the RTL patch
+On the RTL patch (R29)
 ----------------
 
 Revision B's RTL patch then appeared on its own branch (commit ``4578600``),
