@@ -196,7 +196,7 @@ word carrying ``s_cfg_tlast``.
    * - 0x06
      - BOUNDS
      - 2
-     - robust-weighting bounds of revision B; revision A checks the length and discards it
+     - robust-weighting bounds, staged by revision B; revision A checks the length and discards it
    * - other
      -
      - any
@@ -211,6 +211,52 @@ threshold are given in *Fit engine* in the specification.
 Reset values: every staged and active word is zero, except SUN word 0 =
 0x4000_0000 (light along +x), SUN word 1 = 0x0000_8000 and THRESHOLDS
 word 2 = 8.
+
+BOUNDS fields
+-------------
+
+Revision B weights the points of each fit pass with the two BOUNDS fields.
+Each is a fraction of the fitted limb's radius with 16 fraction bits, so a
+field of 524 is 0.8% of the radius, 2 px on a limb of 250 px radius.
+
+.. list-table:: BOUNDS payload in revision B
+   :header-rows: 1
+
+   * - word
+     - bits
+     - field
+     - reset
+   * - 0
+     - 15:0
+     - first bound ``b1``, unsigned, LSB 2^-16 of the radius
+     - 0
+   * - 0
+     - 31:16
+     - reserved, ignored
+     - 0
+   * - 1
+     - 15:0
+     - second bound ``b2``, unsigned, LSB 2^-16 of the radius
+     - 0
+   * - 1
+     - 31:16
+     - reserved, ignored
+     - 0
+
+A point whose radial distance from the fitted limb is above ``b2 2^-16`` of
+the radius is dropped. A point above ``b1 2^-16`` that is not dropped has its
+residual and Jacobian scaled by the bound over its distance. A field of zero
+turns its bound off, so with both at zero revision B gives revision A's
+results. With equal bounds, or with ``b2`` below ``b1``, points are kept or
+dropped and never weighted. The exact rule, in the fit's fixed point, is
+given in *Revision B: robust weighting* in the specification.
+
+The fields take effect like every other staged value. A BOUNDS packet staged
+before a frame starts is applied to that frame's fit, and one that completes
+while a frame streams is applied from the next frame on. Revision A stages
+nothing and its fits never depend on BOUNDS. In revision B the N33 result
+word is the sum of the point weights, which equals the point count when no
+point is weighted.
 
 Staging and activation
 ----------------------

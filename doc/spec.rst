@@ -110,6 +110,8 @@ each unit's section).
 
 .. include:: spec/scenes.rst
 
+.. include:: spec/revision_b.rst
+
 Floorplan and clocking
 ======================
 
