@@ -31,22 +31,22 @@ def frame_bursts(frame_count):
     return front.accept_frames(bursts)
 
 
-def process_frame(image, active):
+def process_frame(image, active, revision_b=False):
     sun = active['sun']
     thresholds = active['thresholds']
 
     projection = front.projection(image, sun[0])
     edges = edge.edge_list(projection, sun[0], sun[1], signed16(thresholds[0]))
     stars = star.star_list(image, thresholds[1])
-    result = fit.fit_frame(edges['words'], active)
+    result = fit.fit_frame(edges['words'], active, revision_b=revision_b)
     return edges, stars, result
 
 
-def run_case(case_scene, config_entries):
+def run_case(case_scene, config_entries, revision_b=False):
     """Expected result words of every frame of a case, with the details behind them."""
     frame_count = len(case_scene['frames'])
     acceptance = frame_bursts(frame_count)
-    config = control.Config()
+    config = control.Config(revision_b)
     sent = 0
     words = []
     frames = []
@@ -61,7 +61,7 @@ def run_case(case_scene, config_entries):
         active = {name: list(values) for name, values in config.active.items()}
 
         image = scene.render(case_scene, index)
-        edges, stars, result = process_frame(image, active)
+        edges, stars, result = process_frame(image, active, revision_b)
 
         dropped = sum(1 for f in acceptance['frames'][:index + 1] if not f['accepted'])
         fields = dict(
@@ -91,11 +91,11 @@ def read_entries(path):
     return [(v & 0xFFFF_FFFF, bool(v >> 32 & 1)) for v in values[1:1 + count]]
 
 
-def check_case(name, directory=CASES):
+def check_case(name, directory=CASES, revision_b=False):
     case_scene = scene.parse_words(scene.read_hex(os.path.join(directory, f'{name}_scene.hex')))
     config_entries = read_entries(os.path.join(directory, f'{name}_config.hex'))
     expected = read_entries(os.path.join(directory, f'{name}_expect.hex'))
-    words = run_case(case_scene, config_entries)['words']
+    words = run_case(case_scene, config_entries, revision_b)['words']
     if words == expected:
         print(f'{name}: {len(words)} result words match')
         return True
@@ -113,8 +113,9 @@ def main():
     parser = argparse.ArgumentParser(description='Run cases from tests/cases through the model and compare.')
     parser.add_argument('names', nargs='+')
     parser.add_argument('--directory', default=CASES)
+    parser.add_argument('--revision-b', action='store_true', help='stage BOUNDS and weight the fit')
     arguments = parser.parse_args()
-    results = [check_case(name, arguments.directory) for name in arguments.names]
+    results = [check_case(name, arguments.directory, arguments.revision_b) for name in arguments.names]
     failed = results.count(False)
     print(f'{len(results) - failed} passed, {failed} failed')
     return 1 if failed else 0

@@ -16,6 +16,7 @@ RESET_VALUES = {
     "position": [0] * 3,
     "sun": [0x4000_0000, 0x0000_8000],
     "thresholds": [0, 0, 8, 0],
+    "bounds": [0, 0],
 }
 
 RESULT_TYPE = 0x52
@@ -41,9 +42,11 @@ def expected_length(packet_type):
 
 
 class Config:
-    """Port flags, parser, staging and active registers of the configuration path."""
+    """Port flags, parser, staging and active registers of the configuration path. Revision B stages
+    BOUNDS packets, which revision A checks and discards."""
 
-    def __init__(self):
+    def __init__(self, revision_b=False):
+        self.revision_b = revision_b
         self.port_open = False
         self.port_drop = False
         self.core_reset()
@@ -104,8 +107,11 @@ class Config:
 
     def _stage(self, packet_type, payload):
         if packet_type == BOUNDS_TYPE:
-            return
-        name = TYPES[packet_type][0]
+            if not self.revision_b:
+                return
+            name = "bounds"
+        else:
+            name = TYPES[packet_type][0]
         self.staged[name] = list(payload)
         self.pending.add(name)
 

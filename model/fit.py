@@ -447,7 +447,7 @@ CLEAR = _clear_program()
 class ScalarUnit:
     """Register state of the scalar unit and the fixed registers it loads and stores."""
 
-    def __init__(self, active):
+    def __init__(self, active, count_exponent=0):
         camera = active["camera"]
         body = active["body"]
         position = active["position"]
@@ -476,6 +476,7 @@ class ScalarUnit:
         self.accumulators = [0] * 9
         self.singular = False
         self.converged = False
+        self.count_exponent = count_exponent
 
     def operand(self, name):
         return self.f[name] if isinstance(name, int) else self.operands[name]
@@ -484,7 +485,7 @@ class ScalarUnit:
         scale = self.scale
         exponents = {
             "N11": -25 - 2 * scale, "N12": -25 - 2 * scale, "N13": -17 - scale,
-            "N22": -25 - 2 * scale, "N23": -17 - scale, "N33": 0,
+            "N22": -25 - 2 * scale, "N23": -17 - scale, "N33": self.count_exponent,
             "G1": -26 - 3 * scale, "G2": -26 - 3 * scale, "G3": -18 - 2 * scale,
         }
         if name in exponents:
@@ -623,21 +624,106 @@ def pass_accumulate(words, k, rho_squared, scale, tally=None):
     return [_signed(v, 40) for v in sums]
 
 
+# Revision B: robust weighting of each point by the square of bound over residual
+
+WEIGHT_ONE = 1 << 18
+WEIGHT_COUNT_EXPONENT = -18
+
+
+def _inverse_square_seed(index):
+    """T of the 1/mu^2 table: 1/mu^2 ~ T / 2^19 for mu in [1 + index/64, 1 + (index+1)/64)."""
+    return round(2**19 / (1 + (index + 0.5) / 64) ** 2)
+
+
+INVERSE_SQUARE_SEED = [_inverse_square_seed(i) for i in range(64)]
+
+
+def convert_bounds(bounds, radius_squared, tally=None):
+    """The two BOUNDS fields in units of the residual m of one pass, and the normalized square of the first.
+
+    A field is a fraction of the limb's radius with 16 fraction bits. Zero leaves its bound off, and any
+    other field gives a bound of at least one unit.
+    """
+    tally = tally if tally is not None else [0]
+    radius = min((radius_squared & (2**42 - 1)) >> 15, 2**19 - 1)
+    converted = []
+    for word in bounds:
+        field = word & 0xFFFF
+        converted.append(max(1, (_product(field, radius, tally) + 2**15) >> 16) if field else 0)
+    first, second = converted
+    if not first:
+        return dict(first=0, second=second, square=0, exponent=0)
+    exponent = first.bit_length() - 1
+    normalized = first << (18 - exponent)
+    return dict(first=first, second=second, square=_product(normalized, normalized, tally) >> 19,
+                exponent=exponent)
+
+
+def point_weight(residual, bounds, tally=None):
+    """Weight q of one point in units of 2^-18: 0 past the second bound, (B1/|m|)^2 past the first, else 1."""
+    tally = tally if tally is not None else [0]
+    magnitude = abs(residual)
+    if bounds["second"] and magnitude > bounds["second"]:
+        return 0
+    if not bounds["first"] or magnitude <= bounds["first"]:
+        return WEIGHT_ONE
+    leading = magnitude.bit_length() - 1
+    index = _field(magnitude << (19 - leading), 18, 13)
+    raw = _product(INVERSE_SQUARE_SEED[index], bounds["square"], tally)
+    shift = 18 + 2 * (leading - bounds["exponent"])
+    return min(WEIGHT_ONE, ((raw >> (shift - 1)) + 1) >> 1)
+
+
+def pass_accumulate_weighted(words, k, rho_squared, scale, bounds, tally=None, weights=None):
+    """Accumulators of one pass of revision B. With both bounds off they equal those of pass_accumulate,
+    except N33, which holds the sum of the weights in units of 2^-18."""
+    tally = tally if tally is not None else [0]
+    sums = [0] * 9
+    for word in words:
+        if not word >> 63:
+            continue
+        h = [_signed(_field(word, 59, 40), 20), _signed(_field(word, 39, 20), 20), _signed(word, 20)]
+        plane = []
+        for axis in range(2):
+            s = sum(_product(h[i], _signed(k[3 * axis + i], 20), tally) for i in range(3))
+            plane.append(_saturate(((s << scale) + 2**18) >> 19, 20))
+        su, sv = plane
+        m = _saturate((_product(su, su, tally) + _product(sv, sv, tally) - rho_squared + 2**15) >> 16, 20)
+        q = point_weight(m, bounds, tally)
+        if weights is not None:
+            weights.append((m, q))
+        tu = (_product(q, su, tally) + 2**17) >> 18
+        tv = (_product(q, sv, tally) + 2**17) >> 18
+        z = (_product(q, m, tally) + 2**17) >> 18
+        sums[0] += (_product(tu, su, tally) + 2**8) >> 9
+        sums[1] += (_product(tu, sv, tally) + 2**8) >> 9
+        sums[2] += tu
+        sums[3] += (_product(tv, sv, tally) + 2**8) >> 9
+        sums[4] += tv
+        sums[5] += q
+        sums[6] += (_product(tu, m, tally) + 2**8) >> 9
+        sums[7] += (_product(tv, m, tally) + 2**8) >> 9
+        sums[8] += z
+    return [_signed(v, 40) for v in sums]
+
+
 def pass_limit(thresholds):
     limit = thresholds[2] & 0xF
     return PASS_LIMIT_MAX if limit == 0 or limit > PASS_LIMIT_MAX else limit
 
 
-def fit_frame(edge_words, active, framing_error=False):
+def fit_frame(edge_words, active, framing_error=False, revision_b=False, trace=None):
     """Fit one edge buffer with the configuration captured at frame end.
 
     edge_words holds the 1,024 words by scan. The position and normal matrix come back as the
-    32-bit words of the result packet. A frame with a framing error gets zero results.
+    32-bit words of the result packet. A frame with a framing error gets zero results. revision_b
+    weights the points with the active BOUNDS words. trace, a list, receives for each pass of revision B
+    the converted bounds and the (residual, weight) pair of every valid point.
     """
     if framing_error:
         return dict(position=[0] * 3, normal=[0] * 6, passes=0, points=0, converged=False)
 
-    unit = ScalarUnit(active)
+    unit = ScalarUnit(active, WEIGHT_COUNT_EXPONENT if revision_b else 0)
     unit.run(COMPOSE)
 
     words = []
@@ -649,7 +735,15 @@ def fit_frame(edge_words, active, framing_error=False):
     passes = 0
     unit.run(PREPARE)
     while not unit.singular:
-        unit.accumulators = pass_accumulate(words, unit.k, unit.w[0], unit.scale)
+        if revision_b:
+            bounds = convert_bounds(active.get("bounds", [0, 0]), unit.w[0])
+            weights = []
+            unit.accumulators = pass_accumulate_weighted(words, unit.k, unit.w[0], unit.scale, bounds,
+                                                         weights=weights)
+            if trace is not None:
+                trace.append(dict(bounds=bounds, scale=unit.scale, radius_squared=unit.w[0], weights=weights))
+        else:
+            unit.accumulators = pass_accumulate(words, unit.k, unit.w[0], unit.scale)
         passes += 1
         unit.run(SOLVE)
         if unit.singular or unit.converged or passes == limit:
