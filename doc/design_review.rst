@@ -145,3 +145,86 @@ the second.
      - note
      - No change. Three to six multipliers meet the fit time.
      - none needed
+
+Revision B
+==========
+
+The plan of revision B (*Revision B: robust weighting* in the specification
+and the BOUNDS fields of the interface) was reviewed in the same way before
+its RTL was written. Rows B1 to B7 give the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - The bounds applied from the first pass, against the starting estimate.
+       With the start 5% long in range every limb point had
+       ``m/(2 rho^2)`` near 0.051, past a second bound of 3%, so every point
+       was dropped and the fit stopped where revision A converges.
+     - medium
+     - Bits 19:16 of BOUNDS word 0 give the first bounded pass (0 or 1 for the
+       first). The interface states that the bounds are measured against the
+       current estimate and that N33 = 0 shows a pass with nothing kept.
+     - unit bench cases ``range_error_bounded_at_once`` (stops after one pass)
+       and ``range_error_bounded_later`` (eight passes); top-level case
+       ``revb_outliers`` frame 1 (bounds from the third pass)
+   * - B2
+     - Drops can leave one or two points. Their normal matrix has rank one or
+       two, but after the 9-bit rounding of the products its last pivot is
+       rounding noise (+1.98e-8 for one point), so the pivot test passed and
+       the solve divided by noise.
+     - medium
+     - The weighting unit counts points of nonzero weight up to three. With a
+       bound on and fewer than three kept, the fit stops after the pass without
+       a solve, as for a singular matrix. With both bounds off the count is
+       unused, so revision A's results stay bit for bit.
+     - unit bench cases ``two_points_kept`` and ``three_points_kept``
+   * - B3
+     - The interface called a bound a radial distance from the fitted limb. The
+       rule compares ``| |s|^2 - rho^2 |`` with ``2 f rho^2``, so at
+       ``f = 0.25`` a point 0.23 of the radius outside is dropped, one 0.28
+       inside is kept, and a field of 32,768 or more has no inside limit.
+     - low
+     - The interface and the specification give the rule itself, its outside
+       and inside limits ``sqrt(1 + 2f) - 1`` and ``1 - sqrt(1 - 2f)``, and the
+       current estimate as the reference.
+     - documents only; the model and the unit bench follow the rule
+   * - B4
+     - The weight was said to be within 1.6% of ``(B1/|m|)^2``. For small
+       weights the final rounding dominates: with ``B1 = 2`` and
+       ``|m| = 2,000`` the exact weight is 0.26 LSB and ``q`` is 0, so with the
+       second bound off a point can still add nothing.
+     - low
+     - The specification gives 1.6% or half an LSB, whichever is larger, and
+       says that a weight below 2^-19 rounds to zero.
+     - unit bench case ``every_point_weighted`` (135 to 156 of its 181 points
+       have a weight of zero in each pass)
+   * - B5
+     - The worked example paired ``m = 885`` with ``s_u = 52,000`` and
+       ``s_v = -41,000``, whose residual is -916.
+     - low
+     - The example uses ``m = -916`` and the values that follow from it, checked
+       with the model.
+     - model (``fit.point_weight``)
+   * - B6
+     - At four to six multipliers the weighting needs three or four
+       multipliers of its own, 10.8% to 12.8% more cells, not 8%.
+     - low
+     - Both revisions are built with three multipliers, and the specification
+       gives the size at the other counts. Using the shared slots freed by
+       products 7, 9 and 10 saves no multiplier at three and is not done.
+     - synthesis of revision B at three multipliers
+   * - B7
+     - The 8% was taken against 60,445 cells while the requirements plan
+       31,000, and the 7% of area was asserted.
+     - low
+     - The specification states that the outline was fixed from the 60,445-cell
+       netlist and derives the added area part by part against the 1.353 mm2
+       of scan-inserted cells.
+     - synthesis of revision B alone (cells and area against revision A)

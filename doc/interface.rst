@@ -216,8 +216,9 @@ BOUNDS fields
 -------------
 
 Revision B weights the points of each fit pass with the two BOUNDS fields.
-Each is a fraction of the fitted limb's radius with 16 fraction bits, so a
-field of 524 is 0.8% of the radius, 2 px on a limb of 250 px radius.
+Each is a fraction ``f`` of the radius of the pass's current limb estimate,
+with 16 fraction bits, so a field of 524 is 0.8% of the radius, 2 px on a
+limb of 250 px radius.
 
 .. list-table:: BOUNDS payload in revision B
    :header-rows: 1
@@ -231,7 +232,11 @@ field of 524 is 0.8% of the radius, 2 px on a limb of 250 px radius.
      - first bound ``b1``, unsigned, LSB 2^-16 of the radius
      - 0
    * - 0
-     - 31:16
+     - 19:16
+     - first bounded pass, 1 to 15 (0 means 1)
+     - 0
+   * - 0
+     - 31:20
      - reserved, ignored
      - 0
    * - 1
@@ -243,13 +248,27 @@ field of 524 is 0.8% of the radius, 2 px on a limb of 250 px radius.
      - reserved, ignored
      - 0
 
-A point whose radial distance from the fitted limb is above ``b2 2^-16`` of
-the radius is dropped. A point above ``b1 2^-16`` that is not dropped has its
-residual and Jacobian scaled by the bound over its distance. A field of zero
-turns its bound off, so with both at zero revision B gives revision A's
-results. With equal bounds, or with ``b2`` below ``b1``, points are kept or
-dropped and never weighted. The exact rule, in the fit's fixed point, is
-given in *Revision B: robust weighting* in the specification.
+In every pass from the first bounded pass on, a point is past a bound ``f``
+when ``| |s|^2 - rho^2 | > 2 f rho^2``, with ``s`` its position in the tangent
+plane and ``rho`` the radius of the current estimate. That is a point more
+than ``sqrt(1 + 2f) - 1`` of the radius outside the estimated limb or more
+than ``1 - sqrt(1 - 2f)`` inside it, which is about ``f`` for small bounds.
+A field of 32,768 or more has no inside limit. A point past ``b2`` is
+dropped. A point past ``b1`` that is not dropped has its residual and
+Jacobian scaled by the bound over its residual, and a weight below 2^-19
+rounds to zero. A field of zero turns its bound off, so with both at zero
+revision B gives revision A's results. With equal bounds, or with ``b2``
+below ``b1``, points are kept or dropped and never weighted. When a bound is
+on and a pass keeps fewer than three points of nonzero weight, the fit stops
+after that pass, not converged, with the position of the pass before. The
+rule in the fit's fixed point is given in *Revision B: robust weighting* in
+the specification.
+
+The bounds are measured against the current estimate, so a start far from
+the true position can put every limb point past them in the first pass. A
+start 5% long in range does that with a second bound of 3%, and the result
+then has N33 = 0. A first bounded pass of 3 lets two unweighted passes
+bring the estimate in first.
 
 The fields take effect like every other staged value. A BOUNDS packet staged
 before a frame starts is applied to that frame's fit, and one that completes

@@ -638,6 +638,11 @@ def _inverse_square_seed(index):
 INVERSE_SQUARE_SEED = [_inverse_square_seed(i) for i in range(64)]
 
 
+def first_bounded_pass(bounds):
+    """Pass from which the bounds apply: BOUNDS word 0 bits 19:16, where 0 also means the first pass."""
+    return max(1, (bounds[0] >> 16) & 0xF)
+
+
 def convert_bounds(bounds, radius_squared, tally=None):
     """The two BOUNDS fields in units of the residual m of one pass, and the normalized square of the first.
 
@@ -674,11 +679,16 @@ def point_weight(residual, bounds, tally=None):
     return min(WEIGHT_ONE, ((raw >> (shift - 1)) + 1) >> 1)
 
 
+KEPT_MINIMUM = 3
+
+
 def pass_accumulate_weighted(words, k, rho_squared, scale, bounds, tally=None, weights=None):
-    """Accumulators of one pass of revision B. With both bounds off they equal those of pass_accumulate,
-    except N33, which holds the sum of the weights in units of 2^-18."""
+    """Accumulators of one pass of revision B and the count of points of nonzero weight, up to three. With
+    both bounds off the accumulators equal those of pass_accumulate, except N33, which holds the sum of the
+    weights in units of 2^-18."""
     tally = tally if tally is not None else [0]
     sums = [0] * 9
+    kept = 0
     for word in words:
         if not word >> 63:
             continue
@@ -690,6 +700,7 @@ def pass_accumulate_weighted(words, k, rho_squared, scale, bounds, tally=None, w
         su, sv = plane
         m = _saturate((_product(su, su, tally) + _product(sv, sv, tally) - rho_squared + 2**15) >> 16, 20)
         q = point_weight(m, bounds, tally)
+        kept = min(KEPT_MINIMUM, kept + (q > 0))
         if weights is not None:
             weights.append((m, q))
         tu = (_product(q, su, tally) + 2**17) >> 18
@@ -704,7 +715,7 @@ def pass_accumulate_weighted(words, k, rho_squared, scale, bounds, tally=None, w
         sums[6] += (_product(tu, m, tally) + 2**8) >> 9
         sums[7] += (_product(tv, m, tally) + 2**8) >> 9
         sums[8] += z
-    return [_signed(v, 40) for v in sums]
+    return [_signed(v, 40) for v in sums], kept
 
 
 def pass_limit(thresholds):
@@ -735,16 +746,25 @@ def fit_frame(edge_words, active, framing_error=False, revision_b=False, trace=N
     passes = 0
     unit.run(PREPARE)
     while not unit.singular:
+        too_few = False
         if revision_b:
-            bounds = convert_bounds(active.get("bounds", [0, 0]), unit.w[0])
+            fields = active.get("bounds", [0, 0])
+            if passes + 1 < first_bounded_pass(fields):
+                fields = [0, 0]
+            bounds = convert_bounds(fields, unit.w[0])
             weights = []
-            unit.accumulators = pass_accumulate_weighted(words, unit.k, unit.w[0], unit.scale, bounds,
-                                                         weights=weights)
+            unit.accumulators, kept = pass_accumulate_weighted(words, unit.k, unit.w[0], unit.scale, bounds,
+                                                               weights=weights)
+            too_few = (bounds["first"] or bounds["second"]) and kept < KEPT_MINIMUM
             if trace is not None:
                 trace.append(dict(bounds=bounds, scale=unit.scale, radius_squared=unit.w[0], weights=weights))
         else:
             unit.accumulators = pass_accumulate(words, unit.k, unit.w[0], unit.scale)
         passes += 1
+        # With fewer than three points of nonzero weight the fit stops before the solve, as for a singular
+        # matrix, because the solve's pivot tests cannot see a rank below three through its rounding.
+        if too_few:
+            break
         unit.run(SOLVE)
         if unit.singular or unit.converged or passes == limit:
             break

@@ -35,8 +35,8 @@ FIRST_BOUND = 2.0
 SECOND_BOUND = 8.0
 
 
-def bounds_packet(first, second):
-    return gen_cases.packet(control.BOUNDS_TYPE, [first & 0xFFFF, second & 0xFFFF])
+def bounds_packet(first, second, first_pass=0):
+    return gen_cases.packet(control.BOUNDS_TYPE, [(first & 0xFFFF) | (first_pass << 16), second & 0xFFFF])
 
 
 def bound_field(pixels, radius):
@@ -131,16 +131,16 @@ def exact_field(magnitudes, radius, target):
 
 def revb_outliers():
     """Weighting and dropping on the first frame. A BOUNDS packet sent while the first frame streams turns the
-    drop off for the second frame only."""
+    drop off for the second frame only, and weights its points from the third pass on."""
     case_scene, entries, position, _ = outlier_scene()
     radius = CURVATURE
     first = bound_field(FIRST_BOUND, radius)
     second = bound_field(SECOND_BOUND, radius)
     entries = entries + bounds_packet(first, second)
     case_scene['frames'][0]['config_entries'] = len(entries)
-    entries = entries + bounds_packet(first, 0)
+    entries = entries + bounds_packet(first, 0, 3)
     case_scene['frames'][1]['config_entries'] = len(entries)
-    notes = [f'bounds {first} and {second}, then {first} and 0; '
+    notes = [f'bounds {first} and {second}, then {first} and 0 from the third pass; '
              f'{outlier_points(case_scene, entries)} scans hold a star']
     return dict(scene=case_scene, entries=entries, truth=[position, position], notes=notes)
 

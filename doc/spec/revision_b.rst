@@ -15,11 +15,12 @@ Residual, bounds and weight
 
 The residual of a point is the pass's own ``m = |s|^2 - rho^2`` of *Fit
 engine*, the 20-bit value that revision A adds to G3, in units of
-``2^-(18 + 2L)``. Near the limb ``m/(2 rho^2)`` is the point's radial
-distance from the fitted circle as a fraction of the circle's radius, so a
-host that knows the limb's radius in pixels can give a bound in pixels. For
-a triaxial body the fraction refers to the limb in the scaled frame, and the
-same bound in pixels varies a little around the limb.
+``2^-(18 + 2L)``. It is measured against the circle of the pass's current
+estimate, not against the limb that the fit will find. Near that circle
+``m/(2 rho^2)`` is the point's radial distance from it as a fraction of its
+radius, so a host that knows the limb's radius in pixels can give a bound in
+pixels. For a triaxial body the fraction refers to the limb in the scaled
+frame, and the same bound in pixels varies a little around the limb.
 
 Each BOUNDS field ``b`` is such a fraction with 16 fraction bits. Before
 every pass the engine converts both fields to units of ``m`` with the pass's
@@ -31,8 +32,13 @@ every pass the engine converts both fields to units of ``m`` with the pass's
   (off) for a zero field.
 
 ``W'`` is ``2 rho^2`` in units of ``m``, so a point passes a bound exactly
-when ``|m| / (2 rho^2)`` exceeds ``b 2^-16``, give or take the rounding of
-``B``. ``B`` is below ``2^19``, because ``b < 2^16``. With ``B1`` the first bound
+when ``| |s|^2 - rho^2 | > 2 b 2^-16 rho^2``, give or take the rounding of
+``B``. With ``f = b 2^-16``, that is a point more than ``sqrt(1 + 2f) - 1`` of
+the radius outside the circle or more than ``1 - sqrt(1 - 2f)`` inside it.
+The two agree with ``f`` for small bounds (0.0296 and 0.0305 for ``f = 0.03``)
+and part for large ones (0.2247 and 0.2929 for ``f = 0.25``), and a field of
+32,768 or more has no inside limit, because ``m`` is never below
+``-rho^2``. ``B`` is below ``2^19``, because ``b < 2^16``. With ``B1`` the first bound
 and ``B2`` the second, the weight ``q`` of a valid point, in units of
 ``2^-18``, is
 
@@ -58,9 +64,12 @@ one (bits 18:13 of ``|m| << (19 - n)``), with entry
 
 ``q = min(2^18, (((T C) >> (17 + 2(n - e))) + 1) >> 1)``,
 
-which is ``T C`` rounded at bit ``18 + 2(n - e)``. The table limits ``q``
-to within 1.6% of ``(B1/|m|)^2``, and a point just past the first bound can
-get ``q`` up to 1.6% below one. Entry 0 is 516,191 and entry 63 is 132,102.
+which is ``T C`` rounded at bit ``18 + 2(n - e)``. ``q`` is within 1.6% of
+``(B1/|m|)^2 2^18`` or within half an LSB, whichever is larger, and a point
+just past the first bound can get ``q`` up to 1.6% below one. A weight below
+``2^-19`` rounds to zero, so with the second bound off a point far past the
+first adds nothing, as if dropped. Entry 0 is 516,191 and entry 63 is
+132,102.
 
 Accumulators
 ~~~~~~~~~~~~
@@ -103,9 +112,17 @@ becomes the sum of the weights, which is the point count when no point is
 weighted. The points field of the status word still counts the valid words
 found by the sweep, dropped ones included.
 
-If every point is dropped, N11 is zero and the solve stops the fit as for a
-singular matrix: the position keeps its last value and the fit is not
-converged.
+The weighting unit counts the valid points of nonzero weight in each pass,
+up to three. When a bound is on in a pass and fewer than three points are
+kept, the fit stops after that pass without a solve, as for a singular
+matrix: the position keeps its last value, the pass is counted and the fit
+is not converged. Three points is the least that determines a circle. With
+one or two points the matrix has rank one or two, but the 9-bit rounding of
+the products and the solve's 20-bit floats leave its last pivot at rounding
+noise, which the pivot test can see as positive, so the count is needed.
+With both bounds off the count is not used and revision A's results stay
+bit for bit. A pass in which every point is dropped has N33 = 0, which the
+result shows.
 
 Example
 ~~~~~~~
@@ -167,12 +184,23 @@ and 1,966, which give ``B1 = 679`` and ``B2 = 4,069``. Then ``e = 9``,
      - 0 (dropped)
      - 
 
-For the point ``m = 885`` with ``s_u = 52,000`` and ``s_v = -41,000``,
-``t_u = 30,679``, ``t_v = -24,189`` and ``z = 522``, and N11 gains 3,115,836
-where revision A adds 5,281,250.
+A point with ``s_u = 52,000`` and ``s_v = -41,000`` has
+``m = (52,000^2 + 41,000^2 - W + 2^15) >> 16 = -916``, so ``n = 9``, the
+index is 50, ``T = 163,802`` and ``q = 144,042``. Then ``t_u = 28,573``,
+``t_v = -22,529`` and ``z = -503``. N11 gains 2,901,945 where revision A adds
+5,281,250, and G1 gains -51,119 where revision A adds -93,031.
 
 Bounds conversion
 ~~~~~~~~~~~~~~~~~
+
+The bounds apply from the pass given in bits 19:16 of word 0, where 0 and 1
+both mean the first pass. In the passes before it both bounds are off. A
+start that is a few percent off in range puts every limb point past a tight
+bound in the first pass: with the start 5% long, every point has
+``m/(2 rho^2)`` near ``(1.05^2 - 1)/2 = 0.051``, past a second bound of 3%,
+and the fit stops with nothing kept. Revision A fits such a start in two or
+three passes, so a host whose starting position can be that far off starts
+the bounds at the third pass.
 
 The conversion runs once a pass on the weighting unit's own multipliers,
 after the prepare program has stored ``W`` and before the pass starts. In
@@ -198,7 +226,11 @@ BOUNDS packet
      - first bound ``b1``: weighting past ``b1 2^-16`` of the limb's radius
      - 0 (off)
    * - 0
-     - 31:16
+     - 19:16
+     - first bounded pass, 1 to 15 (0 means 1)
+     - 0
+   * - 0
+     - 31:20
      - reserved, ignored
      - 0
    * - 1
@@ -221,7 +253,7 @@ fields to zero.
 
 Note that revision A's configuration case sends a BOUNDS packet with the
 words 0x0000_4000 and 0x0001_0000. Revision B reads them as a first bound of
-a quarter of the radius and no second bound. That weights points of the
+a quarter of the radius from the first pass and no second bound. That weights points of the
 case's second frame (the needle-shaped body), so on revision B that case is
 checked against revision B's model (case ``revb_config``).
 
@@ -239,7 +271,11 @@ unchanged.
 
 The other eight products of a point (``t_u``, ``t_v``, ``z`` and the five
 accumulator products) run on ``ceil(8/P)`` multipliers of their own, where
-``P`` is the pass period. A single scaling multiplier, which *Arundo-RNP
+``P`` is the pass period. Both revisions are built with ``FIT_MULTIPLIERS =
+3``, where the three slots freed by products 7, 9 and 10 would still leave
+five products for the weighting multipliers, and so two of them. The RTL
+stays correct for every ``N`` from 2 to 6, and the size at other counts is
+given below. A single scaling multiplier, which *Arundo-RNP
 architecture* suggests in *Fit engine*, gives only ``P = 4`` products a
 point, and the weighting needs nine, so we use the free shared slot for one
 and two multipliers for the rest at ``N = 3``. The weighting products follow
@@ -392,13 +428,44 @@ about 60,100 cycles.
 Size
 ----
 
-A ``fit_multiplier`` synthesizes to 1,681 cells (22,547 um2, 140 flops).
-The weighting unit has two, the 64-entry table, the stage registers (about
-370 flops at ``N = 3``), the bounds registers and their conversion, and its
-operand multiplexers. The BOUNDS staging, active and capture registers add
-96 flops. We expect about 5,000 cells, 8% more than revision A's 60,445,
-and about 7% more standard-cell area, which puts revision B near 56%
-utilization in revision A's outline. The synthesis of revision B alone gives
+The base is revision A as built, 60,445 cells, not the planned 31,000: the
+outline was fixed at 52% from that netlist, so the 8% and the 56% of the
+requirements both refer to it. Revision A's scan-inserted standard cells
+take 52.0% of the core less the macros, 1.353 mm2.
+
+.. list-table:: Added at N = 3
+   :header-rows: 1
+
+   * - part
+     - cells
+     - area, um2
+   * - two ``fit_multiplier`` (1,681 cells and 22,547 um2 each, 140 flops)
+     - 3,362
+     - 45,094
+   * - scan swap of those 280 flops (68.9 against 49.0 um2)
+     - 
+     - 5,580
+   * - stage, bounds and count registers of the weighting unit, about 400
+       flops, and the BOUNDS staging, active and capture registers, 96
+       flops, all as scan flops
+     - 496
+     - 34,200
+   * - table, compares, shifts, rounding, operand multiplexers and adders,
+       at about 9 um2 a cell
+     - 1,200
+     - 10,800
+   * - less the accumulators' input logic of revision A
+     - -100
+     - -900
+   * - total
+     - about 5,000
+     - about 94,800
+
+That is 8.3% more cells and 7.0% more scan-inserted area, so revision B
+lands at about 52.0% x 1.070 = 55.6% in revision A's outline. At other
+multiplier counts the weighting needs more multipliers of its own: about
+10.8% more cells at ``N = 4`` or 5 (three) and 12.8% at ``N = 6`` (four),
+which the outline would not hold. The synthesis of revision B alone gives
 the measured figure.
 
 RTL changes
@@ -415,14 +482,16 @@ RTL changes
    * - ``arundo.sv``
      - ``active_bounds`` to the fit engine
    * - ``fit_engine.sv``
-     - capture of the bounds, state ``BOUNDS`` between prepare and pass
+     - capture of the bounds, state ``BOUNDS`` between prepare and pass, end
+       of the fit after a pass with fewer than three points kept
    * - ``fit_scalar.sv``
      - N33 loaded with exponent -18
    * - ``fit_pass.sv``
      - product 11, valid and last-point bits with the residual, accumulators
        moved to the weighting unit, end of pass from it
    * - ``fit_weight.sv`` (new)
-     - bounds conversion, weight, the eight weighting products, accumulators
+     - bounds conversion, weight, the eight weighting products, accumulators,
+       count of kept points
    * - ``fit_inverse_square_seed.sv`` (new)
      - the 64-entry table of ``1/mu^2``
 
@@ -433,8 +502,11 @@ The model gives revision B as an option of ``fit_frame`` and of the
 configuration model, and revision A's cases regenerate unchanged with it
 off. The unit bench of the fit engine is copied for revision B and runs its
 cases for two to six multipliers, with the bounds off (every revision A
-case), with every point past the first bound, with points dropped, and with
-a bound converted to its minimum of one. It measures the fit cycles of case
+case), with every point past the first bound in every pass (most of them
+with a weight that rounds to zero), with points weighted and dropped, every
+point dropped, equal bounds, a second bound below the first, a start 5% long
+in range with the bounds from the first and from the third pass, and two and
+three points kept. It measures the fit cycles of case
 ``eight_passes`` with every point weighted.
 
 At the top level every revision A run must pass on revision B with the
