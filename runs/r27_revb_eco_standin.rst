@@ -102,7 +102,7 @@ slack +0.731 ns and hold slack +0.037 ns, and sign-off's frozen check found
 no change to ports, pins, pin order or outline.
 
 On the RTL patch (R29)
-----------------
+----------------------
 
 Revision B's RTL patch then appeared on its own branch (commit ``4578600``),
 and we ran the stage on it without committing it here. ``make revb-sources``
