@@ -34,6 +34,10 @@ FAR_STARS = 5
 FIRST_BOUND = 2.0
 SECOND_BOUND = 8.0
 
+# The workload's second frame: the smallest nonzero first bound, from the third pass
+WORKLOAD_FIRST_FIELD = 1
+WORKLOAD_BOUNDED_PASS = 3
+
 
 def bounds_packet(first, second, first_pass=0):
     return gen_cases.packet(control.BOUNDS_TYPE, [(first & 0xFFFF) | (first_pass << 16), second & 0xFFFF])
@@ -103,13 +107,14 @@ def outlier_points(case_scene, entries):
     return sum(1 for a, b in zip(with_stars, clean) if a != b)
 
 
-def first_pass(case_scene, entries):
-    """Residual magnitudes of the first pass with the bounds off, and that pass's W'."""
+def first_pass(case_scene, entries, frame=0, number=1):
+    """Residual magnitudes of a pass of a frame with the bounds off, the first unless number says, and that
+    pass's W'."""
     active = active_after(entries)
     trace = []
-    fit.fit_frame(edge_words(scene.render(case_scene, 0), active), active, revision_b=True, trace=trace)
-    radius = min((trace[0]['radius_squared'] & (2**42 - 1)) >> 15, 2**19 - 1)
-    return sorted(abs(m) for m, _ in trace[0]['weights']), radius
+    fit.fit_frame(edge_words(scene.render(case_scene, frame), active), active, revision_b=True, trace=trace)
+    radius = min((trace[number - 1]['radius_squared'] & (2**42 - 1)) >> 15, 2**19 - 1)
+    return sorted(abs(m) for m, _ in trace[number - 1]['weights']), radius
 
 
 def exact_field(magnitudes, radius, target):
@@ -162,6 +167,39 @@ def revb_bounds():
     return dict(scene=case_scene, entries=entries, truth=[position, position], notes=notes)
 
 
+def revb_workload():
+    """Revision A's workload with both frames bounded. The first frame's first bound lies just below every
+    residual of its first pass, so that every point of that pass is weighted. A BOUNDS packet sent while the
+    first frame streams gives the second frame the smallest first bound and a second bound on the tail of the
+    residuals, from its third pass on, so that its converged passes hold points on each bound and just past it."""
+    case = gen_cases.workload()
+    case_scene, entries = case['scene'], case['entries']
+    first_entries = case_scene['frames'][0]['config_entries']
+
+    # Each frame's residuals are drawn with the bounds off, from the configuration active during it
+    magnitudes, radius = first_pass(case_scene, entries[:first_entries])
+    field = (magnitudes[0] - 1) * 65536 // radius
+    while max(1, (field * radius + 2**15) >> 16) >= magnitudes[0]:
+        field -= 1
+    first_bound = max(1, (field * radius + 2**15) >> 16)
+    notes = [f'first frame: W\' {radius}, bound 1 field {field} = {first_bound} below every residual of the '
+             f'first pass, from {magnitudes[0]} to {magnitudes[-1]}']
+    magnitudes, radius = first_pass(case_scene, entries, frame=1, number=WORKLOAD_BOUNDED_PASS)
+    first_bound = max(1, (WORKLOAD_FIRST_FIELD * radius + 2**15) >> 16)
+    if first_bound not in magnitudes or first_bound + 1 not in magnitudes:
+        raise ValueError(f'no points at {first_bound} and {first_bound + 1} in the second frame')
+    second, second_bound, second_above = exact_field(magnitudes, radius, magnitudes[(99 * len(magnitudes)) // 100])
+    entries = (entries[:first_entries] + bounds_packet(field, 0) + entries[first_entries:]
+               + bounds_packet(WORKLOAD_FIRST_FIELD, second, WORKLOAD_BOUNDED_PASS))
+    case_scene['frames'][0]['config_entries'] = first_entries + 3
+    case_scene['frames'][1]['config_entries'] = len(entries)
+    notes.append(f'second frame from pass {WORKLOAD_BOUNDED_PASS}: W\' {radius}, bound 1 field '
+                 f'{WORKLOAD_FIRST_FIELD} = {first_bound} with points at {first_bound} and {first_bound + 1}, '
+                 f'bound 2 field {second} = {second_bound} with a point at {second_bound} and the next at '
+                 f'{second_above}')
+    return dict(scene=case_scene, entries=entries, truth=case['truth'], notes=notes)
+
+
 def revb_config():
     """Revision A's configuration case, whose BOUNDS packet revision B applies."""
     case = gen_cases.config()
@@ -178,7 +216,8 @@ def write_case(directory, name, case, words):
     gen_cases.write_stars(f'{path}_stars.hex', case['scene']['stars'], header)
 
 
-CASES = dict(revb_outliers=revb_outliers, revb_bounds=revb_bounds, revb_config=revb_config)
+CASES = dict(revb_outliers=revb_outliers, revb_bounds=revb_bounds, revb_config=revb_config,
+             revb_workload=revb_workload)
 
 
 def weighting_summary(result):
