@@ -55,7 +55,10 @@ copy of ``tb/``:
 .. code-block:: sh
 
    cp -r tb build/revb/src/tb
-   cd build/revb/src && patch -p1 < ../../../eco/revision_b_bench.patch
+   patch -d build/revb/src -p1 < eco/revision_b_bench.patch
+
+The patch is given from the project's root with ``-d``, because a relative
+path up from ``build/`` fails when ``build`` is a link to a cache folder.
 
 The testbench still drives the design only at its ports. Every run of
 revision A passes on revision B's RTL with the bounds at reset, except

@@ -1,6 +1,6 @@
-=========================================
+==========================================
 Revision B's testbench at the release bars
-=========================================
+==========================================
 
 Revision B's testbench is revision A's with the patch of *ECO: revision B*,
 section *Revision B's testbench*. We measured its main bench the way a
@@ -124,9 +124,8 @@ The first fault passes the main bench, because the first frame of
 ``revb_workload`` sends a BOUNDS packet of its own. It also passes
 ``framing``, whose fit (case ``horizon``) has residuals of at most one unit,
 so that no bound changes it. A parser that ignores ``s_cfg_tlast`` on a
-header, or whose packet state has no reset, passes ``reset_core`` too,
-because the link side drops the rest of a cut packet before the parser sees
-it.
+header passes ``reset_core`` too, because the link side drops the rest of a
+cut packet before the parser sees it.
 
 Not checked
 ===========
