@@ -108,7 +108,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 top = "arundo_tb"
 files = ["$src/tb/arundo_scene.sv", "$src/tb/port_checks.sv", "$src/tb/arundo_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=backpressure +seed=9", "+test=stars_lit +seed=5", "+test=sectors +seed=2", "+test=config +seed=7", "+test=texture +seed=6"]
+plusargs = ["+test=backpressure +seed=9", "+test=stars_lit +seed=5", "+test=sectors +seed=2", "+test=config +seed=7", "+test=texture +seed=6", "+test=outliers +seed=13", "+test=bounds +seed=14", "+test=workload +case=workload +seed=1"]
 
 # Clock-domain crossings
 [[crossing]]
