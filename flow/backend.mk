@@ -10,7 +10,7 @@ MERGE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 ROUTE_MOST_OVERFLOW ?= 0
 ROUTE_LEAST_SLACK ?= -0.4
 
-BACKEND_COMMON := $(COMMON_SCRIPTS) flow/backend_settings.tcl flow/stage_figures.tcl flow/sram_reports.tcl
+BACKEND_COMMON := $(COMMON_SCRIPTS) flow/backend_settings.tcl flow/stage_figures.tcl flow/sram_reports.tcl $(BACKEND_STAGE_SCRIPTS)
 CTS_SCRIPTS := flow/cts.tcl flow/early_clock.tcl flow/clock_groups.tcl flow/port_buffers.tcl
 
 .PHONY: cts global-route route finish gds backend-table equiv-final picture-routed
@@ -25,9 +25,10 @@ gds: $(BACKEND)/final.gds
 $(BACKEND)/repaired.def $(BACKEND)/global_route.def $(BACKEND)/routed.def $(BACKEND)/final.def: \
 	private THREADS := $(BACKEND_THREADS)
 
+# BACKEND_STAGE, when set, runs each stage script through a wrapper that adds a revision's settings.
 define run_stage
-	BACKEND_DIR=$(BACKEND) FLOW_DIR=$(FLOW) SDC_FILE=$(FLOW_SDC) \
-		$(LAYOUT) flow/$(1).tcl > $(BACKEND)/$(1).log 2>&1 || { tail -20 $(BACKEND)/$(1).log; exit 1; }
+	BACKEND_DIR=$(BACKEND) FLOW_DIR=$(FLOW) SDC_FILE=$(FLOW_SDC) STAGE_SCRIPT=flow/$(1).tcl \
+		$(LAYOUT) $(or $(BACKEND_STAGE),flow/$(1).tcl) > $(BACKEND)/$(1).log 2>&1 || { tail -20 $(BACKEND)/$(1).log; exit 1; }
 endef
 
 # Clock trees, the macros' early clock, and repair behind the trees

@@ -27,3 +27,4 @@ R26,R24 from a clean checkout with the views committed (make signoff),GDS,0.845,
 R27,revision A's RTL as revision B's stand-in placed and routed from revision A's final database,GDS,0.845,0.000,0.072 (fast),0.0973,0,1492444,r27_revb_eco_standin.rst
 R28,R24's RTL with a VSS strap at the west edge; scan_en timed in capture,GDS,0.763,0.000,0.081 (fast),0.0973,0,1495474,r28_grid_scan_enable.rst
 R29,revision B RTL patch (66370 cells) from revision A's final database with detailed routing past 12 congested places,GDS,0.295,0.000,0.037 (fast),0.0975,0,1613720,r27_revb_eco_standin.rst
+R31,R28 from a clean checkout: the release run of revision A (make signoff-reva),GDS,0.763,0.000,0.081 (fast),0.0973,0,1495474,r31_release.rst
