@@ -139,3 +139,23 @@ resets high, and the first bit shifted in at ``scan_in`` appears at
 from the layout's stitching record, with each flop's clock traced in the
 final database back to its port. Revision B's chains are stitched from its
 own netlist, so their lengths are given in its own file.
+
+Scan protocol
+-------------
+
+The tester drives both clock ports at 25 MHz (40 ns) in the test modes and
+holds ``scan_mode`` high throughout, which takes the resets from their ports,
+opens no SRAM and keeps the block's internal reset synchronizers out of the
+path. A pattern is shifted in with ``scan_en`` high, which selects every
+flop's scan input and opens every clock gate. ``scan_en`` is then lowered,
+one capture edge is given on each clock, and ``scan_en`` is raised again for
+the shift out.
+
+``scan_en`` is timed in the capture mode against the test clock, with a
+quarter of the period (10 ns) left to the tester on the input and the block's
+tree inside the rest. Its fan-out to every scan flop's ``SCE`` pin and every
+clock gate's test enable, 14,523 pins in revision A, settles about 4.7 ns
+after the port at the slow corner, with 22.6 ns of setup slack and 0.585 ns of
+hold slack at the fast corner (run R28). ``scan_in`` and ``scan_out`` have the
+same quarter-period budgets, and the chip should give ``scan_en`` no longer a
+path than the scan data pins to the block's south edge.
