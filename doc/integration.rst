@@ -144,9 +144,8 @@ Scan protocol
 -------------
 
 The tester drives both clock ports at 25 MHz (40 ns) in the test modes and
-holds ``scan_mode`` high throughout, which takes the resets from their ports,
-opens no SRAM and keeps the block's internal reset synchronizers out of the
-path. A pattern is shifted in with ``scan_en`` high, which selects every
+holds ``scan_mode`` high throughout, which takes the resets straight from
+their ports and holds the SRAMs disabled. A pattern is shifted in with ``scan_en`` high, which selects every
 flop's scan input and opens every clock gate. ``scan_en`` is then lowered,
 one capture edge is given on each clock, and ``scan_en`` is raised again for
 the shift out.
