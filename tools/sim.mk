@@ -36,7 +36,9 @@ SIM_VERILATOR_DIR := $(SIM_BUILD)/verilator
 SIM_VERILATOR_BIN := $(SIM_VERILATOR_DIR)/Varundo_tb
 SIM_LOGS := $(SIM_BUILD)/logs
 
+# Verilator cannot write its build folder unless the folder above it exists
 $(SIM_VERILATOR_BIN): $(SIM_FILES)
+	@mkdir -p $(SIM_VERILATOR_DIR)
 	verilator --binary --timing -j $(SIM_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  -DFUNCTIONAL --top-module arundo_tb -Mdir $(SIM_VERILATOR_DIR) -o Varundo_tb $(SIM_FILES)
 
