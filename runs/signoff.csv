@@ -15,3 +15,19 @@ arundo,setup_slack_ns,0.512839
 arundo,synth_cells,60445
 arundo,timed_endpoints,119935
 arundo,wire_length_um,6.46014e+06
+arundo_revb,bench_cycles,1.09707e+06
+arundo_revb,bench_fit_cycles,43866
+arundo_revb,bench_pixel_rate,2
+arundo_revb,cell_area_um2,1.60377e+06
+arundo_revb,core_area_um2,3.62293e+06
+arundo_revb,die_area_um2,3.70834e+06
+arundo_revb,excepted_endpoints,31698
+arundo_revb,exceptions,12
+arundo_revb,hold_slack_ns,0.06557
+arundo_revb,max_delays_ns,48.333
+arundo_revb,period_ns,8.333
+arundo_revb,power_mw,53.8781
+arundo_revb,setup_slack_ns,0.335064
+arundo_revb,synth_cells,66315
+arundo_revb,timed_endpoints,128438
+arundo_revb,wire_length_um,6.69243e+06
