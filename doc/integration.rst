@@ -158,3 +158,12 @@ after the port at the slow corner, with 22.6 ns of setup slack and 0.585 ns of
 hold slack at the fast corner (run R28). ``scan_in`` and ``scan_out`` have the
 same quarter-period budgets, and the chip should give ``scan_en`` no longer a
 path than the scan data pins to the block's south edge.
+
+Fill
+----
+
+The GDS of either revision carries filler cells in every gap of the rows,
+but no metal, active or poly density fill. Sign-off's DRC ran the kit's
+deck without its density rules, and no density check has been run on the
+block, so the chip's fill must cover the block's area and be checked at the
+chip level.
