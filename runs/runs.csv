@@ -30,3 +30,4 @@ R29,revision B RTL patch (66370 cells) from revision A's final database with det
 R31,R28 from a clean checkout: the release run of revision A (make signoff-reva),GDS,0.763,0.000,0.081 (fast),0.0973,0,1495474,r31_release.rst
 R30,revision B's RTL patch on R28's database; global route may end 4 places over the reserved capacity,GDS,0.642,0.000,0.077 (fast),0.0976,0,1600863,r32_revb_closure.rst
 R32,R30 with revision B's repair working to a 0.7 ns setup margin,GDS,0.814,0.000,0.073 (fast),0.0976,0,1603772,r32_revb_closure.rst
+R33,R32 from a clean checkout: the release run of revision B (make signoff-revb),GDS,0.814,0.000,0.073 (fast),0.0976,0,1603772,r33_revb_release.rst
