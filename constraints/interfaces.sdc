@@ -9,6 +9,12 @@ set_timing_derate -late 1.05 -net_delay
 # Kit fanout limit
 set_max_fanout 8 [current_design]
 
+# Data slew limits by clock
+# A tenth of each clock's functional period, as derived in the specification (Sizes and margins). The test
+# modes keep the same limits, because they time the same nets.
+set_max_transition -data_path 0.8 [get_clocks clk_core]
+set_max_transition -data_path 1.6 [get_clocks clk_link]
+
 # Port drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]

@@ -35,6 +35,4 @@ FLOORPLAN_SCRIPTS := flow/eco_floorplan.tcl flow/scan_swap.tcl flow/grid.tcl
 FLOORPLAN_START := $(REVB_START)
 PLACE_STAGE := flow/revb_stage.tcl
 PLACE_SCRIPTS += flow/revb_stage.tcl flow/revb_regions.tcl
-BACKEND_STAGE := flow/revb_stage.tcl
-BACKEND_STAGE_SCRIPTS := flow/revb_stage.tcl flow/revb_backend_settings.tcl
 endif

@@ -23,7 +23,7 @@ write_verilog -remove_cells $fill_cells $out_dir/final.v
 write_sdc $out_dir/final.sdc
 
 # Timing on extracted wires
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_corners $out_dir/final
 set routed [read_stage_figures $out_dir/routed.figures]
 source flow/port_buffers.tcl
 set final_extra [dict filter $routed key drc antennas]
@@ -34,3 +34,4 @@ puts [sram_pin_summary]
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -format end > $out_dir/final_setup_ends.txt
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -format end > $out_dir/final_hold_ends.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/final_limits.txt
+report_check_types -max_slew -violators > $out_dir/final_slews.txt

@@ -41,7 +41,7 @@ report_worst_slack -min -digits 3
 # Repair on the routes
 set cells_before [llength [$block getInsts]]
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 global_route -end_incremental
 

@@ -2,7 +2,8 @@
 
 HANDOFF ?= build/handoff
 VIEW_CORNERS := slow typ fast
-HANDOFF_VIEWS := $(HANDOFF)/arundo.gds $(HANDOFF)/arundo.lef $(HANDOFF)/arundo.spef $(HANDOFF)/arundo.v \
+HANDOFF_SPEFS := $(HANDOFF)/arundo.spef $(HANDOFF)/arundo_slow.spef $(HANDOFF)/arundo_fast.spef
+HANDOFF_VIEWS := $(HANDOFF)/arundo.gds $(HANDOFF)/arundo.lef $(HANDOFF_SPEFS) $(HANDOFF)/arundo.v \
 	$(HANDOFF)/arundo.sdc $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/arundo_$(corner).lib) \
 	$(HANDOFF)/arundo_scan_chains.txt
 
@@ -35,7 +36,7 @@ $(HANDOFF)/arundo.sdc: $(BACKEND)/final.def
 
 # The abstract and the timing models are also committed in views/, so each gets a header of its own in
 # place of the writer's line.
-$(HANDOFF)/arundo.lef $(HANDOFF)/arundo.spef &: $(BACKEND)/final.def flow/handoff_views.tcl
+$(HANDOFF)/arundo.lef $(HANDOFF_SPEFS) &: $(BACKEND)/final.def flow/handoff_views.tcl flow/settings.tcl flow/scale_spef.py
 	@mkdir -p $(HANDOFF)
 	BACKEND_DIR=$(BACKEND) HANDOFF_DIR=$(HANDOFF) $(LAYOUT) flow/handoff_views.tcl > $(HANDOFF)/views.log 2>&1 \
 		|| { tail -20 $(HANDOFF)/views.log; exit 1; }

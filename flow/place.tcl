@@ -106,7 +106,7 @@ foreach region [[ord::get_db_block] getRegions] {
 }
 
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin
 detailed_placement
 estimate_parasitics -placement
 

@@ -1,7 +1,6 @@
 # Revision A's stage script for revision B, with revision B's additions read after the scripts they follow
 set revb_additions {
     flow/unit_regions.tcl flow/revb_regions.tcl
-    flow/backend_settings.tcl flow/revb_backend_settings.tcl
 }
 
 proc read_revb_additions {command code result operation} {

@@ -38,5 +38,5 @@ puts "detailed route: $violations violations, $antennas antenna violations"
 write_db $out_dir/routed.odb
 write_def $out_dir/routed.def
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_corners $out_dir/routed
 write_stage_figures $out_dir/routed.figures routed [dict create drc $violations antennas $antennas]

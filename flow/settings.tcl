@@ -31,6 +31,11 @@ set spine_end_strip 60.0
 set track_x_pitch 0.48
 set track_y_pitch 0.42
 
+# Wire capacitance by corner
+# The kit's extraction rules are nominal. Sign-off scales their capacitance by these factors at the slow and
+# fast corners, and so do the flow's estimates, extractions and hand-off parasitics.
+set wire_corners {slow 1.12 fast 0.88}
+
 # Signal layers
 set signal_layers Metal2-Metal5
 set pin_layer_horizontal Metal3
@@ -55,3 +60,8 @@ set region_density_cap 70
 set east_strip_width 320.0
 set south_split 640.0
 set bank_depth 50.0
+
+# Repair of slews
+# Repair keeps a tenth of each slew limit in hand, so that the extracted wires of the routed layout, which
+# read longer nets a little heavier than the estimates, stay within the limit.
+set slew_margin 10

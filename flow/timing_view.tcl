@@ -24,7 +24,7 @@ rename set_driving_cell block_set_driving_cell
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-read_spef $out_dir/arundo.spef
+read_spef $out_dir/[dict get {slow arundo_slow.spef typ arundo.spef fast arundo_fast.spef} $corner]
 
 write_timing_model -corner $corner -library_name arundo_$corner $out_dir/arundo_$corner.lib
 report_checks -path_delay max -format end -group_path_count 3 > $out_dir/arundo_${corner}_setup.txt
