@@ -169,6 +169,14 @@ revb-sources:
 $(addprefix revb-,$(REVB_STAGES)): revb-%: revb-sources $(BACKEND)/final.def
 	$(REVB_MAKE) $*
 
+# Reports read revision B's layout as it stands and build nothing before it.
+REVB_REPORTS := clock-report
+
+.PHONY: $(addprefix revb-,$(REVB_REPORTS))
+
+$(addprefix revb-,$(REVB_REPORTS)): revb-%:
+	$(REVB_MAKE) $*
+
 ifneq ($(REVISION),b)
 views: revb-handoff-views
 endif

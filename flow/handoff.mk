@@ -66,3 +66,38 @@ COMMITTED_VIEWS := $(COMMITTED_DIR)/arundo.lef $(foreach corner,$(VIEW_CORNERS),
 update-views: $(HANDOFF)/arundo.lef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/arundo_$(corner).lib)
 	@mkdir -p $(COMMITTED_DIR)
 	cp $^ $(COMMITTED_DIR)/
+
+# Timing reports of the routed layout
+# Each report reads the layout's database and its extracted wires at each corner, as the finishing stage
+# writes them (final.spef nominal, final_slow.spef and final_fast.spef), and times one corner and one mode a
+# session. The reports do not rebuild the layout, so a missing database or SPEF stops them.
+REPORT_DB ?= $(BACKEND)/final.odb
+REPORT_SPEF ?= $(BACKEND)/final
+REPORT_SPEFS = $(REPORT_SPEF).spef $(REPORT_SPEF)_slow.spef $(REPORT_SPEF)_fast.spef
+REPORT_DIR := $(BACKEND)/reports
+REPORT_CORNERS := slow typ fast
+REPORT_INPUTS = $(REPORT_DB) $(REPORT_SPEFS) flow/corner_session.tcl $(SDC_PARTS)
+
+# $(1): script, $(2): mode, $(3): corner, $(4): file of the session's report
+define report_session
+	@mkdir -p $(REPORT_DIR)
+	LAYOUT_DB=$(REPORT_DB) SPEF_BASE=$(REPORT_SPEF) MODE=$(2) MODE_SDC=$(SDC_$(2)) CORNER=$(3) REPORT_FILE=$(4) \
+		$(LAYOUT) $(1) > $(basename $(4)).log 2>&1 || { tail -20 $(basename $(4)).log; exit 1; }
+endef
+
+.PHONY: clock-report
+
+# Clock insertion and skew in functional mode, all corners in one table
+clock-report: $(BACKEND)/clock_report.txt
+
+CLOCK_SESSIONS := $(foreach corner,$(REPORT_CORNERS),$(REPORT_DIR)/clock_$(corner).txt)
+
+$(CLOCK_SESSIONS): $(REPORT_DIR)/clock_%.txt: $(REPORT_INPUTS) flow/clock_report.tcl flow/clock_groups.tcl $(SDC_func)
+	$(call report_session,flow/clock_report.tcl,func,$*,$@)
+
+$(BACKEND)/clock_report.txt: $(CLOCK_SESSIONS)
+	{ echo "# Clock insertion of $(VIEW_TITLE) in functional mode, layout $(REPORT_DB), wires $(REPORT_SPEF)*.spef"; \
+		printf '%-6s %-9s %-10s %6s %9s %9s %9s %9s %16s %15s\n' corner clock sinks pins \
+			earliest mean latest skew clock_skew_setup clock_skew_hold; \
+		cat $^; } > $@
+	cat $@
