@@ -170,7 +170,7 @@ $(addprefix revb-,$(REVB_STAGES)): revb-%: revb-sources $(BACKEND)/final.def
 	$(REVB_MAKE) $*
 
 # Reports read revision B's layout as it stands and build nothing before it.
-REVB_REPORTS := clock-report
+REVB_REPORTS := clock-report mode-timing slack-table
 
 .PHONY: $(addprefix revb-,$(REVB_REPORTS))
 
@@ -216,7 +216,7 @@ signoff-revb: revb-gds revb-handoff-views
 		$(MAKE) -k revb-own-checks || status=1; exit $$status
 
 # The test command of continuous integration
-ci: bench bench-sim check-flow revb-bench own-eco-checks-fail
+ci: bench bench-sim check-flow revb-bench own-eco-checks-fail slack-table-fails
 
 clean-flow:
 	rm -rf $(FLOW)

@@ -85,7 +85,7 @@ define report_session
 		$(LAYOUT) $(1) > $(basename $(4)).log 2>&1 || { tail -20 $(basename $(4)).log; exit 1; }
 endef
 
-.PHONY: clock-report
+.PHONY: clock-report mode-timing slack-table slack-table-fails
 
 # Clock insertion and skew in functional mode, all corners in one table
 clock-report: $(BACKEND)/clock_report.txt
@@ -101,3 +101,32 @@ $(BACKEND)/clock_report.txt: $(CLOCK_SESSIONS)
 			earliest mean latest skew clock_skew_setup clock_skew_hold; \
 		cat $^; } > $@
 	cat $@
+
+# Worst setup and hold of every mode at every corner
+MODE_SESSIONS := $(foreach mode,$(MODES),$(foreach corner,$(REPORT_CORNERS),$(REPORT_DIR)/timing_$(mode)_$(corner).txt))
+
+mode-timing: $(BACKEND)/mode_timing.txt
+
+$(MODE_SESSIONS): $(REPORT_DIR)/timing_%.txt: $(REPORT_INPUTS) flow/mode_timing.tcl $(SDC_func) $(SDC_shift) $(SDC_capture)
+	$(call report_session,flow/mode_timing.tcl,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),$@)
+
+$(BACKEND)/mode_timing.txt: $(MODE_SESSIONS)
+	{ echo "# Worst slack of $(VIEW_TITLE) by mode and corner, layout $(REPORT_DB), wires $(REPORT_SPEF)*.spef"; \
+		echo "# mode corner clk_core_period setup_slack setup_endpoint hold_slack hold_endpoint"; \
+		cat $^; } > $@
+	cat $@
+
+# The flow's slack against sign-off's, from the release run's report of this revision
+SIGNOFF_REPORT ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))/report.json
+
+slack-table: $(BACKEND)/slack_table.rst
+
+$(BACKEND)/slack_table.rst: $(BACKEND)/mode_timing.txt $(SIGNOFF_REPORT) flow/slack_table.py
+	python3 flow/slack_table.py $< $(SIGNOFF_REPORT) > $@
+	cat $@
+
+# A sign-off report without one of the figures must stop the table
+slack-table-fails:
+	@if python3 flow/slack_table.py tests/cases/flow/mode_timing.txt tests/cases/flow/signoff_missing_hold.json; then \
+		echo "slack_table.py passed a sign-off report without one of its figures"; exit 1; \
+	else echo "slack_table.py failed on the incomplete sign-off report, as it must"; fi
