@@ -170,7 +170,7 @@ $(addprefix revb-,$(REVB_STAGES)): revb-%: revb-sources $(BACKEND)/final.def
 	$(REVB_MAKE) $*
 
 # Reports read revision B's layout as it stands and build nothing before it.
-REVB_REPORTS := clock-report mode-timing slack-table
+REVB_REPORTS := clock-report mode-timing scan-enable-timing slack-table
 
 .PHONY: $(addprefix revb-,$(REVB_REPORTS))
 

@@ -85,7 +85,7 @@ define report_session
 		$(LAYOUT) $(1) > $(basename $(4)).log 2>&1 || { tail -20 $(basename $(4)).log; exit 1; }
 endef
 
-.PHONY: clock-report mode-timing slack-table slack-table-fails
+.PHONY: clock-report mode-timing scan-enable-timing slack-table slack-table-fails
 
 # Clock insertion and skew in functional mode, all corners in one table
 clock-report: $(BACKEND)/clock_report.txt
@@ -115,6 +115,15 @@ $(BACKEND)/mode_timing.txt: $(MODE_SESSIONS)
 		echo "# mode corner clk_core_period setup_slack setup_endpoint hold_slack hold_endpoint"; \
 		cat $^; } > $@
 	cat $@
+
+# Setup of scan_en at the slow corner and hold at the fast, in capture mode
+SCAN_ENABLE_REPORTS := $(BACKEND)/scan_enable_slow.txt $(BACKEND)/scan_enable_fast.txt
+
+scan-enable-timing: $(SCAN_ENABLE_REPORTS)
+
+$(SCAN_ENABLE_REPORTS): $(BACKEND)/scan_enable_%.txt: $(REPORT_INPUTS) flow/scan_enable_timing.tcl $(SDC_capture)
+	$(call report_session,flow/scan_enable_timing.tcl,capture,$*,$@)
+	@grep '^scan_en' $@
 
 # The flow's slack against sign-off's, from the release run's report of this revision
 SIGNOFF_REPORT ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))/report.json
