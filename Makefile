@@ -169,6 +169,14 @@ revb-sources:
 $(addprefix revb-,$(REVB_STAGES)): revb-%: revb-sources $(BACKEND)/final.def
 	$(REVB_MAKE) $*
 
+# Reports read revision B's layout as it stands and build nothing before it.
+REVB_REPORTS := clock-report mode-timing scan-enable-timing slack-table
+
+.PHONY: $(addprefix revb-,$(REVB_REPORTS))
+
+$(addprefix revb-,$(REVB_REPORTS)): revb-%:
+	$(REVB_MAKE) $*
+
 ifneq ($(REVISION),b)
 views: revb-handoff-views
 endif
@@ -208,7 +216,7 @@ signoff-revb: revb-gds revb-handoff-views
 		$(MAKE) -k revb-own-checks || status=1; exit $$status
 
 # The test command of continuous integration
-ci: bench bench-sim check-flow revb-bench own-eco-checks-fail
+ci: bench bench-sim check-flow revb-bench own-eco-checks-fail slack-table-fails
 
 clean-flow:
 	rm -rf $(FLOW)

@@ -67,3 +67,76 @@ COMMITTED_VIEWS := $(COMMITTED_DIR)/arundo.lef $(foreach corner,$(VIEW_CORNERS),
 update-views: $(HANDOFF)/arundo.lef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/arundo_$(corner).lib)
 	@mkdir -p $(COMMITTED_DIR)
 	cp $^ $(COMMITTED_DIR)/
+
+# Timing reports of the routed layout
+# Each report reads the layout's database and its extracted wires at each corner, as the finishing stage
+# writes them (final.spef nominal, final_slow.spef and final_fast.spef), and times one corner and one mode a
+# session. The reports do not rebuild the layout, so a missing database or SPEF stops them.
+REPORT_DB ?= $(BACKEND)/final.odb
+REPORT_SPEF ?= $(BACKEND)/final
+REPORT_SPEFS = $(REPORT_SPEF).spef $(REPORT_SPEF)_slow.spef $(REPORT_SPEF)_fast.spef
+REPORT_DIR := $(BACKEND)/reports
+REPORT_CORNERS := slow typ fast
+REPORT_INPUTS = $(REPORT_DB) $(REPORT_SPEFS) flow/corner_session.tcl $(SDC_PARTS)
+
+# $(1): script, $(2): mode, $(3): corner, $(4): file of the session's report
+define report_session
+	@mkdir -p $(REPORT_DIR)
+	LAYOUT_DB=$(REPORT_DB) SPEF_BASE=$(REPORT_SPEF) MODE=$(2) MODE_SDC=$(SDC_$(2)) CORNER=$(3) REPORT_FILE=$(4) \
+		$(LAYOUT) $(1) > $(basename $(4)).log 2>&1 || { tail -20 $(basename $(4)).log; exit 1; }
+endef
+
+.PHONY: clock-report mode-timing scan-enable-timing slack-table slack-table-fails
+
+# Clock insertion and skew in functional mode, all corners in one table
+clock-report: $(BACKEND)/clock_report.txt
+
+CLOCK_SESSIONS := $(foreach corner,$(REPORT_CORNERS),$(REPORT_DIR)/clock_$(corner).txt)
+
+$(CLOCK_SESSIONS): $(REPORT_DIR)/clock_%.txt: $(REPORT_INPUTS) flow/clock_report.tcl flow/clock_groups.tcl $(SDC_func)
+	$(call report_session,flow/clock_report.tcl,func,$*,$@)
+
+$(BACKEND)/clock_report.txt: $(CLOCK_SESSIONS)
+	{ echo "# Clock insertion of $(VIEW_TITLE) in functional mode, layout $(REPORT_DB), wires $(REPORT_SPEF)*.spef"; \
+		printf '%-6s %-9s %-10s %6s %9s %9s %9s %9s %16s %15s\n' corner clock sinks pins \
+			earliest mean latest skew clock_skew_setup clock_skew_hold; \
+		cat $^; } > $@
+	cat $@
+
+# Worst setup and hold of every mode at every corner
+MODE_SESSIONS := $(foreach mode,$(MODES),$(foreach corner,$(REPORT_CORNERS),$(REPORT_DIR)/timing_$(mode)_$(corner).txt))
+
+mode-timing: $(BACKEND)/mode_timing.txt
+
+$(MODE_SESSIONS): $(REPORT_DIR)/timing_%.txt: $(REPORT_INPUTS) flow/mode_timing.tcl $(SDC_func) $(SDC_shift) $(SDC_capture)
+	$(call report_session,flow/mode_timing.tcl,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),$@)
+
+$(BACKEND)/mode_timing.txt: $(MODE_SESSIONS)
+	{ echo "# Worst slack of $(VIEW_TITLE) by mode and corner, layout $(REPORT_DB), wires $(REPORT_SPEF)*.spef"; \
+		echo "# mode corner clk_core_period setup_slack setup_endpoint hold_slack hold_endpoint"; \
+		cat $^; } > $@
+	cat $@
+
+# Setup of scan_en at the slow corner and hold at the fast, in capture mode
+SCAN_ENABLE_REPORTS := $(BACKEND)/scan_enable_slow.txt $(BACKEND)/scan_enable_fast.txt
+
+scan-enable-timing: $(SCAN_ENABLE_REPORTS)
+
+$(SCAN_ENABLE_REPORTS): $(BACKEND)/scan_enable_%.txt: $(REPORT_INPUTS) flow/scan_enable_timing.tcl $(SDC_capture)
+	$(call report_session,flow/scan_enable_timing.tcl,capture,$*,$@)
+	@grep '^scan_en' $@
+
+# The flow's slack against sign-off's, from the release run's report of this revision
+SIGNOFF_REPORT ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))/report.json
+
+slack-table: $(BACKEND)/slack_table.rst
+
+$(BACKEND)/slack_table.rst: $(BACKEND)/mode_timing.txt $(SIGNOFF_REPORT) flow/slack_table.py
+	python3 flow/slack_table.py $< $(SIGNOFF_REPORT) > $@
+	cat $@
+
+# A sign-off report without one of the figures must stop the table
+slack-table-fails:
+	@if python3 flow/slack_table.py tests/cases/flow/mode_timing.txt tests/cases/flow/signoff_missing_hold.json; then \
+		echo "slack_table.py passed a sign-off report without one of its figures"; exit 1; \
+	else echo "slack_table.py failed on the incomplete sign-off report, as it must"; fi
