@@ -13,16 +13,17 @@ ROUTE_LEAST_SLACK ?= -0.4
 BACKEND_COMMON := $(COMMON_SCRIPTS) flow/backend_settings.tcl flow/stage_figures.tcl flow/sram_reports.tcl $(BACKEND_STAGE_SCRIPTS)
 CTS_SCRIPTS := flow/cts.tcl flow/early_clock.tcl flow/clock_groups.tcl flow/port_buffers.tcl
 
-.PHONY: cts global-route route finish gds backend-table equiv-final picture-routed
+.PHONY: cts global-route route eco finish gds backend-table equiv-final picture-routed
 
 cts: $(BACKEND)/repaired.def
 global-route: $(BACKEND)/global_route.def
 route: $(BACKEND)/routed.def
+eco: $(BACKEND)/eco.def
 finish: $(BACKEND)/final.def
 gds: $(BACKEND)/final.gds
 
 # Every stage runs with the same thread count, so that its results repeat exactly.
-$(BACKEND)/repaired.def $(BACKEND)/global_route.def $(BACKEND)/routed.def $(BACKEND)/final.def: \
+$(BACKEND)/repaired.def $(BACKEND)/global_route.def $(BACKEND)/routed.def $(BACKEND)/eco.def $(BACKEND)/final.def: \
 	private THREADS := $(BACKEND_THREADS)
 
 # BACKEND_STAGE, when set, runs each stage script through a wrapper that adds a revision's settings.
@@ -61,8 +62,19 @@ $(BACKEND)/routed.def: $(BACKEND)/route.inputs
 	$(call run_stage,route)
 	@grep '^detailed route\|^figures' $(BACKEND)/route.log
 
+# Repair of slews and hold on the extracted routes
+# The layout goes on only with no slew over its limit and no routing violation.
+$(BACKEND)/eco.inputs: $(BACKEND)/routed.def $(BACKEND_COMMON) flow/eco.tcl FORCE
+	$(call stamp)
+
+$(BACKEND)/eco.def: $(BACKEND)/eco.inputs
+	$(call run_stage,eco)
+	@grep '^eco\|^figures' $(BACKEND)/eco.log
+	@awk '($$1 == "slew_violations" || $$1 == "drc") && $$2 > 0 {print "eco: " $$2 " " $$1; bad = 1} END {exit bad}' \
+		$(BACKEND)/eco.figures
+
 # Final database, DEF, netlist and SDC, with timing on extracted wires
-$(BACKEND)/finish.inputs: $(BACKEND)/routed.def $(BACKEND_COMMON) flow/finish.tcl flow/port_buffers.tcl FORCE
+$(BACKEND)/finish.inputs: $(BACKEND)/eco.def $(BACKEND_COMMON) flow/finish.tcl flow/port_buffers.tcl FORCE
 	$(call stamp)
 
 $(BACKEND)/final.def: $(BACKEND)/finish.inputs

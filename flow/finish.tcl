@@ -7,7 +7,7 @@ source flow/stage_figures.tcl
 source flow/sram_reports.tcl
 set out_dir $::env(BACKEND_DIR)
 
-read_db $out_dir/routed.odb
+read_db $out_dir/eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source flow/parasitics.tcl
@@ -24,9 +24,9 @@ write_sdc $out_dir/final.sdc
 
 # Timing on extracted wires
 extract_corners $out_dir/final
-set routed [read_stage_figures $out_dir/routed.figures]
+set routed [read_stage_figures $out_dir/eco.figures]
 source flow/port_buffers.tcl
-set final_extra [dict filter $routed key drc antennas]
+set final_extra [dict filter $routed key drc antennas slew_violations]
 dict set final_extra unbuffered_ports [llength [unbuffered_ports]]
 write_stage_figures $out_dir/final.figures final $final_extra
 report_sram_pins $out_dir/final_sram_pins.txt

@@ -21,7 +21,6 @@ proc cap_region {name density x1 y1 x2 y2} {
 lassign [box_of u_lb0] west_edge south_band_top - -
 lassign [box_of u_grb1] - - spine_east north_band_bottom
 set spine_middle [expr {($south_band_top + $north_band_bottom) / 2}]
-lassign [box_of u_lb1] - - gap_west -
 set die [[ord::get_db_block] getDieArea]
 set die_width [ord::dbu_to_microns [$die xMax]]
 set die_height [ord::dbu_to_microns [$die yMax]]
@@ -30,8 +29,8 @@ set link_west [expr {$die_width - $core_margin_x - $east_strip_width}]
 source flow/unit_regions.tcl
 
 # Density caps
-# Each region's boxes get a cap, so no band fills up beside an empty one. The fit engine keeps its cap at
-# 52% in revision A, which leaves room beside its accumulators for revision B's weighting.
+# Each region's boxes get a cap, so no band fills up beside an empty one. The fit engine's cap of 58% in
+# revision A leaves room beside its accumulators for revision B's weighting.
 dict for {name list} $boxes {
     set cap [expr {$name eq "fit" ? $fit_density_cap : $region_density_cap}]
     foreach box $list {
@@ -42,6 +41,35 @@ dict for {name list} $boxes {
 # Global placement
 # The placer keeps none of its own buffering, because it buffered the tie cells and the scan enable
 # before they are spread by location, into trees that crossed the spine.
+# Density under the top straps
+# Each rail's via stack to a TopMetal1 strap takes Metal3 and Metal5 tracks, so gcells under the straps have
+# less room across. In the dense fit engine they ended the global route over capacity, so a band under each
+# strap is held to a lower density there.
+set strap_bands 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [[$wire getTechLayer] getName] ne "TopMetal1"} {
+                continue
+            }
+            set middle [ord::dbu_to_microns [expr {([$wire xMin] + [$wire xMax]) / 2}]]
+            foreach box [dict get $boxes fit] {
+                lassign $box x1 y1 x2 y2
+                set left [expr {max($x1, $middle - $strap_band_width / 2)}]
+                set right [expr {min($x2, $middle + $strap_band_width / 2)}]
+                if {$right > $left} {
+                    create_blockage -region [list $left $y1 $right $y2] -max_density $strap_band_density
+                    incr strap_bands
+                }
+            }
+        }
+    }
+}
+puts "strap bands: $strap_bands in the fit engine's region"
+
 global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 
 # SRAM read data

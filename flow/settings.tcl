@@ -55,11 +55,13 @@ set macro_strap_pitch 30.0
 # The link strip is measured from the core's east edge and the south band's split from its west edge;
 # the bank pipelines stand bank_depth deep in front of their macros' pins.
 set place_density 0.62
-set fit_density_cap 52
+set fit_density_cap 58
 set region_density_cap 70
 set east_strip_width 320.0
 set south_split 640.0
 set bank_depth 50.0
+set strap_band_width 8.0
+set strap_band_density 30
 
 # Repair of slews
 # Repair keeps a tenth of each slew limit in hand, so that the extracted wires of the routed layout, which

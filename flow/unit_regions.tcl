@@ -1,7 +1,7 @@
 # Unit regions for global placement
 # Each unit's cells are held to its planned region: the bank pipelines in front of their macros' pins, the
-# pixel side in the south band, the edge unit and gradient rows in the north band, the fit engine at the
-# spine's east end and the link side in the east strip. Registers are known by name; every other cell takes
+# pixel side in the south band, the edge unit and gradient rows in the north band, the fit engine east of
+# the spine and the link side in the east strip. Registers are known by name; every other cell takes
 # the unit that most of its labelled neighbours have, in waves outward from the registers. Nets of more than
 # label_fanout pins (clocks, resets, enables) carry no label.
 #
@@ -86,8 +86,10 @@ while {[llength $frontier]} {
 puts "unit regions: $seeds registers seeded, [dict size $label] of [llength $movable] movable cells labelled in $waves waves"
 
 # Boxes of each region, in um
-# The fit engine takes the column between the macro rows and the link strip, the spine's east end and the
-# south band east of south_split; the pixel side keeps the south band's west end and the west margin.
+# The fit engine takes the column between the macro rows and the link strip and the south band east of
+# south_split; the pixel side keeps the south band's west end and the west margin. The pocket below the
+# spine's east end holds no unit, because its cells reached the north band only round the spine's corner,
+# where the global route ended over capacity.
 lassign [box_of u_el0] - north_pins - -
 lassign [box_of u_el2] - - - south_pins
 lassign [box_of u_el3] - - bank_east -
@@ -121,7 +123,6 @@ dict set boxes north [list \
     [list $margin_east $north_low $strip_west $north_high]]
 dict set boxes fit [list \
     [list $split $south_low $strip_west $south_high] \
-    [list $gap_west $south_high $strip_west $north_band_bottom] \
     [list $strip_west $core_bottom $link_west $core_top]]
 dict set boxes link [list [list $link_west $core_bottom $core_right $core_top]]
 

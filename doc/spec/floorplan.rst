@@ -61,16 +61,23 @@ Macros in a row stand 10.08 um apart. The spine's rows are two cell rows
 edges. The spine sits at half the core height, so the south band (pixel
 input, line-buffer control, gradient unit, star unit) and the north band
 (edge unit, gradient rows) are of equal height. The lower row is 376 um
-shorter than the upper, and the fit engine takes that gap and the bands'
-east ends. The link logic, both FIFOs, the result packer and the
+shorter than the upper, and the fit engine takes the bands' east ends and
+the column east of the spine. The link logic, both FIFOs, the result packer and the
 configuration registers fill a 320 um strip along the east edge, west of the
 standing star list. Strips reaching 30 um beyond both ends of the spine, and
 60 um above and below it, hold no cell rows, so the routes that cross the
 spine there do not meet pins.
 
 Each unit is held to its region in global placement, and each region has a
-density cap of 70% (the fit engine 52%, which leaves room for revision B's
-weighting beside its accumulators).
+density cap of 70% (the fit engine 58%, which leaves room for revision B's
+weighting beside its accumulators). The pocket below the upper spine row's
+east end, east of the lower row, belongs to no region. Cells placed there
+reached the north band only round the spine's corner, and the global route
+ended one track over capacity at that corner in both revisions. Each rail's
+via stack to a TopMetal1 strap also takes Metal3 and Metal5 tracks, so inside
+the fit engine's region an 8 um band under every strap is held to 30%
+density. Without those bands the global route ended one or two tracks over
+capacity under the straps at 1229.6, 1279.6, 1329.6 and 1379.6 um.
 
 Pins
 ----

@@ -104,3 +104,50 @@ star divider keeps up with one star a cycle, and the fit engine's scalar unit
 runs the solve, the square roots and the reciprocals in a 20-bit floating
 format. The unit figures above come from each unit's own synthesis and add
 up to within 1% of the whole.
+
+Wire corners
+------------
+
+The kit's extraction rules are nominal. Sign-off times the slow corner with
+their capacitance times 1.12 and the fast corner with it times 0.88, and
+takes each via's resistance from the technology LEF (20 ohm a cut on
+``Via1`` to ``Via4``). The flow estimates and extracts every corner the same
+way, at placement, after the clock trees, on the global routes and on the
+detailed routes, and it repairs against those values. The hand-off SPEF is
+given at nominal values and scaled for each corner.
+
+Slew limits
+-----------
+
+A slow edge costs time twice, once in its own driver and again in every
+gate that it drives. At the slow corner a ``nand2_1`` with a 23 fF load takes
+0.18 ns after a 0.1 ns input edge, 0.39 ns after 0.64 ns and 0.53 ns after
+1.26 ns. Data nets are therefore held to a tenth of their clock's functional
+period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - data slew limit
+   * - ``clk_core``
+     - 8.333 ns
+     - 0.8 ns
+   * - ``clk_link``
+     - 16.0 ns
+     - 1.6 ns
+
+Repair keeps 10% of each limit in hand, so that the extracted wires of the
+routed layout stay within it. The test modes keep the same limits, since
+they time the same nets. Clock nets are held to sign-off's clock slew limit
+instead (150 ps at the typical corner).
+
+Repair margins
+--------------
+
+Clock uncertainty (0.25 ns on ``clk_core``, 0.4 ns on ``clk_link``) and 5%
+on-chip variation on cells and wires are in the constraints, and the flow's
+parasitics are sign-off's corners, so setup repair works to zero slack.
+Hold repair works to 0.1 ns at every end, the margin that the SRAMs' inputs
+need (see *SRAM timing*).
