@@ -28,6 +28,9 @@ set early_clock_rounds 4
 # covers the fast-corner hold that routing and extraction take off the global-route estimate (0.07 ns).
 set setup_margin 0.0
 set hold_margin 0.1
+# The routed layout's repair reads the same corners as sign-off, whose hold was up to 16 ps below the flow's
+# on the layouts of release 1.0, so it keeps a smaller margin.
+set eco_hold_margin 0.05
 set hold_delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 # Global routing

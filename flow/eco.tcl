@@ -28,7 +28,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 set_dont_use $hold_delay_cells
 
 # Placement of new and resized cells

@@ -149,5 +149,8 @@ Repair margins
 Clock uncertainty (0.25 ns on ``clk_core``, 0.4 ns on ``clk_link``) and 5%
 on-chip variation on cells and wires are in the constraints, and the flow's
 parasitics are sign-off's corners, so setup repair works to zero slack.
-Hold repair works to 0.1 ns at every end, the margin that the SRAMs' inputs
-need (see *SRAM timing*).
+Hold repair works to 0.1 ns at every end up to the global route, the margin
+that the SRAMs' inputs need (see *SRAM timing*), which also covers what
+detailed routing takes off. The repair on the routed layout reads the same
+corners as sign-off and works to 0.05 ns, since sign-off's hold read up to
+16 ps below the flow's on the layouts of release 1.0.
