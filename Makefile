@@ -13,10 +13,6 @@ HANDOFF := $(REVB_BUILD)/handoff
 SIGNOFF_CONFIG := signoff/arundo_revb.toml
 OWN_UTILIZATION := 0.56
 OWN_BUILD := $(REVB_BUILD)/own
-# The fit engine's region holds revision B's added cells at 65% in place of 52%, and its global route
-# leaves four gcell edges one or two tracks over the capacity that the layer adjustments reserve, each
-# with free tracks left (runs R30 and R32). Detailed routing takes them, and its DRC count of 0 is the judge.
-ROUTE_MOST_OVERFLOW := 4
 else
 FLOW := build/flow
 SIGNOFF_CONFIG := signoff/arundo.toml
