@@ -35,6 +35,90 @@ views already contain. ``rst_core_n`` must be held low for at least 64 ns and
 ``rst_link_n`` for at least 33.3 ns. Both are asynchronous inputs. In the test
 modes ``scan_mode`` takes both reset ports straight to the registers.
 
+The chip's clock tree is balanced against the block's insertion delays
+below, measured in functional mode from each clock port to the register
+clock pins on the routed layout, one corner a session, by
+``make clock-report`` (``flow/clock_report.tcl``) on the flow's parasitics
+of that corner. Skew is the latest arrival less the earliest. The SRAMs'
+clock pins are given apart, since they are clocked early on purpose.
+
+.. list-table:: Insertion delay and skew, ns, revision A (layout R34)
+   :header-rows: 1
+
+   * - corner
+     - ``clk_core`` mean
+     - earliest
+     - latest
+     - skew
+     - SRAMs mean
+     - ``clk_link`` mean
+     - skew
+   * - slow
+     - 2.349
+     - 2.225
+     - 2.528
+     - 0.303
+     - 1.542
+     - 0.774
+     - 0.076
+   * - typical
+     - 1.504
+     - 1.435
+     - 1.599
+     - 0.164
+     - 1.000
+     - 0.492
+     - 0.056
+   * - fast
+     - 1.020
+     - 0.961
+     - 1.091
+     - 0.130
+     - 0.689
+     - 0.330
+     - 0.042
+
+.. list-table:: Insertion delay and skew, ns, revision B (layout R35)
+   :header-rows: 1
+
+   * - corner
+     - ``clk_core`` mean
+     - earliest
+     - latest
+     - skew
+     - SRAMs mean
+     - ``clk_link`` mean
+     - skew
+   * - slow
+     - 2.480
+     - 2.343
+     - 2.715
+     - 0.372
+     - 1.667
+     - 0.727
+     - 0.079
+   * - typical
+     - 1.576
+     - 1.503
+     - 1.723
+     - 0.220
+     - 1.060
+     - 0.466
+     - 0.051
+   * - fast
+     - 1.060
+     - 0.995
+     - 1.153
+     - 0.158
+     - 0.713
+     - 0.318
+     - 0.042
+
+``clk_core`` reaches 13,691 register clock pins in revision A and 14,534 in
+revision B, and ``clk_link`` 622 in both. Revision B's ``clk_core`` tree is
+0.13 ns slower at the slow corner, so a chip that takes either revision
+should balance to the revision that it places.
+
 Constraints
 ===========
 
@@ -63,8 +147,10 @@ revision A's to ``build/handoff`` and revision B's to ``build/revb/handoff``.
      - timing models at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C
    * - ``arundo.v``
      - the final netlist, without fill cells
-   * - ``arundo.spef``
-     - the parasitics of the routed wires
+   * - ``arundo.spef``, ``arundo_slow.spef``, ``arundo_fast.spef``
+     - the parasitics of the routed wires at the kit's nominal values, and
+       with their capacitance times 1.12 and 0.88 for the slow and fast
+       corners, as sign-off reads them
    * - ``arundo.sdc``
      - the functional constraints of the routed block
    * - ``arundo_scan_chains.txt``
@@ -75,7 +161,7 @@ committed in ``views/`` (``make update-views`` copies them there), and
 sign-off's rebuilt check holds them equal to the ones that the flow builds.
 
 Each timing model is written in a session of its own, with only its corner
-loaded, and without the block's own driving cell on the inputs, so the
+and that corner's parasitics loaded, and without the block's own driving cell on the inputs, so the
 chip's drivers count once. The models leave out path exceptions that use
 ``-through`` or ``-to``, which are the crossing bounds inside the block, so
 they are slightly tighter than the block itself.
@@ -152,10 +238,26 @@ the shift out.
 
 ``scan_en`` is timed in the capture mode against the test clock, with a
 quarter of the period (10 ns) left to the tester on the input and the block's
-tree inside the rest. Its fan-out to every scan flop's ``SCE`` pin and every
-clock gate's test enable, 14,523 pins in revision A, settles about 4.7 ns
-after the port at the slow corner, with 22.6 ns of setup slack and 0.585 ns of
-hold slack at the fast corner (run R28). ``scan_in`` and ``scan_out`` have the
+tree inside the rest. ``make scan-enable-timing`` measures it apart, one
+corner a session, on the flow's parasitics of each corner.
+
+.. list-table:: ``scan_en`` in capture mode
+   :header-rows: 1
+
+   * - revision
+     - test enable pins
+     - setup slack, slow
+     - hold slack, fast
+   * - A (layout R34)
+     - 14,523
+     - +15.9 ns
+     - +0.569 ns
+   * - B (layout R35)
+     - 15,385
+     - +20.2 ns
+     - +0.354 ns
+
+``scan_in`` and ``scan_out`` have the
 same quarter-period budgets, and the chip should give ``scan_en`` no longer a
 path than the scan data pins to the block's south edge.
 

@@ -63,15 +63,24 @@ $(BACKEND)/routed.def: $(BACKEND)/route.inputs
 	@grep '^detailed route\|^figures' $(BACKEND)/route.log
 
 # Repair of slews and hold on the extracted routes
-# The layout goes on only with no slew over its limit and no routing violation.
-$(BACKEND)/eco.inputs: $(BACKEND)/routed.def $(BACKEND_COMMON) flow/eco.tcl FORCE
+# The capture mode times scan_en, which the functional mode holds constant, so its tree is repaired for
+# slew in a session of that mode first; the functional session then repairs slews and hold. The layout
+# goes on only with no slew over its limit and no routing violation left in either.
+# $(1): database read, $(2): database written, $(3): constraints, $(4): 1 to repair hold
+define run_eco
+	BACKEND_DIR=$(BACKEND) FLOW_DIR=$(FLOW) SDC_FILE=$(3) ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_HOLD=$(4) \
+		$(LAYOUT) flow/eco.tcl > $(BACKEND)/$(2).log 2>&1 || { tail -20 $(BACKEND)/$(2).log; exit 1; }
+	@grep '^eco\|^figures' $(BACKEND)/$(2).log
+	@awk '($$1 == "slew_violations" || $$1 == "drc") && $$2 > 0 {print "$(2): " $$2 " " $$1; bad = 1} END {exit bad}' \
+		$(BACKEND)/$(2).figures
+endef
+
+$(BACKEND)/eco.inputs: $(BACKEND)/routed.def $(SDC_capture) $(BACKEND_COMMON) flow/eco.tcl FORCE
 	$(call stamp)
 
 $(BACKEND)/eco.def: $(BACKEND)/eco.inputs
-	$(call run_stage,eco)
-	@grep '^eco\|^figures' $(BACKEND)/eco.log
-	@awk '($$1 == "slew_violations" || $$1 == "drc") && $$2 > 0 {print "eco: " $$2 " " $$1; bad = 1} END {exit bad}' \
-		$(BACKEND)/eco.figures
+	$(call run_eco,routed,eco_capture,$(SDC_capture),0)
+	$(call run_eco,eco_capture,eco,$(FLOW_SDC),1)
 
 # Final database, DEF, netlist and SDC, with timing on extracted wires
 $(BACKEND)/finish.inputs: $(BACKEND)/eco.def $(BACKEND_COMMON) flow/finish.tcl flow/port_buffers.tcl FORCE
