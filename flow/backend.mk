@@ -64,13 +64,20 @@ $(BACKEND)/routed.def: $(BACKEND)/route.inputs
 
 # Repair of slews and hold on the extracted routes
 # The capture mode times scan_en, which the functional mode holds constant, so its tree is repaired for
-# slew in a session of that mode first; the functional session then repairs slews and hold. The layout
-# goes on only with no slew over its limit and no routing violation left in either.
+# slew in a session of that mode first; the functional session then repairs slews and hold. A new route
+# can still leave a slew over its limit, so a session is repeated on its own result, up to ECO_ROUNDS
+# times. The layout goes on only with no slew over its limit and no routing violation left in either.
+ECO_ROUNDS := 3
+
 # $(1): database read, $(2): database written, $(3): constraints, $(4): 1 to repair hold
 define run_eco
-	BACKEND_DIR=$(BACKEND) FLOW_DIR=$(FLOW) SDC_FILE=$(3) ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_HOLD=$(4) \
-		$(LAYOUT) flow/eco.tcl > $(BACKEND)/$(2).log 2>&1 || { tail -20 $(BACKEND)/$(2).log; exit 1; }
-	@grep '^eco\|^figures' $(BACKEND)/$(2).log
+	@input=$(1); for round in $$(seq $(ECO_ROUNDS)); do \
+		BACKEND_DIR=$(BACKEND) FLOW_DIR=$(FLOW) SDC_FILE=$(3) ECO_INPUT=$$input ECO_OUTPUT=$(2) ECO_HOLD=$(4) \
+			$(LAYOUT) flow/eco.tcl > $(BACKEND)/$(2).log 2>&1 || { tail -20 $(BACKEND)/$(2).log; exit 1; }; \
+		grep '^eco\|^figures' $(BACKEND)/$(2).log; \
+		awk '$$1 == "slew_violations" && $$2 > 0 {late = 1} END {exit !late}' $(BACKEND)/$(2).figures || break; \
+		input=$(2); \
+	done
 	@awk '($$1 == "slew_violations" || $$1 == "drc") && $$2 > 0 {print "$(2): " $$2 " " $$1; bad = 1} END {exit bad}' \
 		$(BACKEND)/$(2).figures
 endef
