@@ -69,7 +69,7 @@ $(BACKEND)/final.def: $(BACKEND)/finish.inputs
 	$(call run_stage,finish)
 	@grep '^figures' $(BACKEND)/finish.log
 
-# GDS from the kit's cell and SRAM layouts
+# GDS from the kit's cell and SRAM layouts, then its fill
 # The DEF is read with the LEF files that the layout was made with, those of the flow's platform folder.
 LAYOUT_LEF_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 LAYOUT_LEFS := $(LAYOUT_LEF_DIR)/sg13g2_tech.lef $(LAYOUT_LEF_DIR)/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(LAYOUT_LEF_DIR)/$(macro).lef)
@@ -77,11 +77,18 @@ CELL_LIBRARIES := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_LAYOUTS := $(CELL_LIBRARIES)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(CELL_LIBRARIES)/sg13g2_sram/gds/$(macro).gds)
 LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 
-$(BACKEND)/final.gds: $(BACKEND)/final.def flow/merge_gds.py
+$(BACKEND)/unfilled.gds: $(BACKEND)/final.def flow/merge_gds.py
 	$(MERGE_PYTHON) flow/merge_gds.py $< $@ --top $(TOP) --map $(LAYER_MAP) \
 		$(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) $(foreach gds,$(CELL_LAYOUTS),--cells $(gds)) \
 		> $(BACKEND)/gds.log 2>&1 || { tail -20 $(BACKEND)/gds.log; exit 1; }
 	@cat $(BACKEND)/gds.log
+
+# Density fill on Activ, GatPoly, Metal1 to Metal5 and TopMetal1, clear of the macros
+# TopMetal2 is left to the chip, which routes over the block on it.
+$(BACKEND)/final.gds: $(BACKEND)/unfilled.gds flow/fill_gds.py
+	$(MERGE_PYTHON) flow/fill_gds.py $< $@ --top $(TOP) $(foreach macro,$(MACROS),--macro $(macro)) --jobs $(THREADS) \
+		> $(BACKEND)/fill.log 2>&1 || { tail -20 $(BACKEND)/fill.log; exit 1; }
+	@cat $(BACKEND)/fill.log
 
 # Equivalence of the final netlist with the RTL
 $(BACKEND)/equiv/report.json: $(BACKEND)/final.def $(FLOW)/synth.inputs
