@@ -11,6 +11,10 @@ synth = "$flow/synth/arundo.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
+# The kit's density rules run on the filled GDS.
+[decks]
+density = true
+
 # Hand-off views committed for the chip
 [[rebuilt]]
 committed = "views/arundo.lef"

@@ -19,6 +19,11 @@ start = "build/backend/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "revision B takes revision A's place in the chip's floorplan, which keeps the block's outline, ports and pin shapes, while its cells, trees and routes are new"
 
+
+# The kit's density rules run on the filled GDS.
+[decks]
+density = true
+
 # Hand-off views committed for the chip
 [[rebuilt]]
 committed = "views/revb/arundo.lef"
