@@ -56,7 +56,7 @@ class Plan:
 # fixed grids) left Metal2, Metal3 and Metal5 well under the 35% minimum, because the macros take 28% of
 # the die and the free room between the wires is narrow. Sizes and spaces keep a margin on the rules.
 def metal(name, layer):
-    return Plan(name, layer, [((layer, 0), 0.42), ((layer, PIN), 0.42), ((TRANS, 0), 1.0)], 4.8, 0.6, 1.0)
+    return Plan(name, layer, [((layer, 0), 0.42), ((layer, PIN), 0.42), ((TRANS, 0), 1.0)], 4.95, 0.45, 1.0)
 
 
 # Activ and GatPoly fill stay out of every cell and macro. A cell's shapes lie inside its outline, so
@@ -149,11 +149,16 @@ def fill_chain(chain):
                 blocked += shapes.sized(um(space), 5)
         area = TOP.bbox().enlarged(-um(outline_space), -um(outline_space))
 
-        # Free room cut into squares, less its narrow parts
+        # Free room cut into squares, less its narrow parts, then what is left on a mesh half a pitch over
         free = db.Region(area) - blocked
-        fill = free & mesh(area, plan.size, plan.space)
         half = um(plan.least_width / 2)
-        fill = fill.sized(-half, 5).sized(half, 5)
+        shift = um((plan.size + plan.space) / 2)
+        fill = db.Region()
+        for offset in (0, shift):
+            squares = free & mesh(area.moved(offset, offset), plan.size, plan.space)
+            squares = squares.sized(-half, 5).sized(half, 5)
+            fill += squares
+            free -= squares.sized(um(plan.space), 5)
         fill.merged_semantics = False
         done[(plan.layer, FILL)] = fill
         result.append((plan.name, plan.layer, [polygon for polygon in fill.each()]))
