@@ -159,6 +159,11 @@ def fill_chain(chain):
             squares = squares.sized(-half, 5).sized(half, 5)
             fill += squares
             free -= squares.sized(um(plan.space), 5)
+
+        # Pieces cut from slanted edges can be narrow or close across a corner, so every piece that a
+        # width or space check finds is dropped.
+        faults = fill.width_check(um(plan.least_width)).polygons(1) + fill.space_check(um(plan.space)).polygons(1)
+        fill = fill.not_interacting(faults)
         fill.merged_semantics = False
         done[(plan.layer, FILL)] = fill
         result.append((plan.name, plan.layer, [polygon for polygon in fill.each()]))
