@@ -31,3 +31,7 @@ R31,R28 from a clean checkout: the release run of revision A (make signoff-reva)
 R30,revision B's RTL patch on R28's database; global route may end 4 places over the reserved capacity,GDS,0.642,0.000,0.077 (fast),0.0976,0,1600863,r32_revb_closure.rst
 R32,R30 with revision B's repair working to a 0.7 ns setup margin,GDS,0.814,0.000,0.073 (fast),0.0976,0,1603772,r32_revb_closure.rst
 R33,R32 from a clean checkout: the release run of revision B (make signoff-revb),GDS,0.814,0.000,0.073 (fast),0.0976,0,1603772,r33_revb_release.rst
+R34,R28's netlist with corner parasitics and the data slew limits; the three shared multipliers held to their own region in the south band's east end (600 um at 52%),global route (5 congested places),0.686,0.000,0.063 (fast),0.0955,not routed,1566070,r34_release_1_1.rst
+R35,revision B's netlist on R34's settings,global route (175 congested places),0.612,0.000,-0.051 (fast),0.0958,not routed,1681591,r34_release_1_1.rst
+R36,R28's netlist with corner parasitics and slew limits; no multipliers' region; no cells in the pocket at the spine's east corner; 8 um bands at 30% under the top straps in the fit region (cap 58%); routed repair in capture then functional mode,GDS,1.101,0.000,0.095 (fast),0.0968,0,1568854,r34_release_1_1.rst
+R37,revision B's netlist on R36's settings and database,GDS,1.025,0.000,0.087 (fast),0.0960,0,1681132,r34_release_1_1.rst
