@@ -50,6 +50,11 @@ $(FLOW)/synth/arundo.v: $(FLOW)/synth.inputs
 	$(call SYNTHESIZE,$(@D),$(FLOW_SDC),$(RTL_FILES)) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -v '^#' $(@D)/results.txt | head -3
 
+# Floorplan and placement run with a fixed thread count, as the stages after them do, so that their results
+# repeat exactly whatever THREADS the call gives.
+PLACE_THREADS := 8
+$(FLOW)/floorplan.def $(FLOW)/placed.def: private THREADS := $(PLACE_THREADS)
+
 # Floorplan, scan flops, pins and power grid
 $(FLOW)/floorplan.inputs: $(FLOW)/synth/arundo.v $(FLOW_SDC) $(SDC_PARTS) $(COMMON_SCRIPTS) $(FLOORPLAN_SCRIPTS) \
 	$(FLOORPLAN_START) FORCE

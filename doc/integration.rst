@@ -42,7 +42,7 @@ clock pins on the routed layout, one corner a session, by
 of that corner. Skew is the latest arrival less the earliest. The SRAMs'
 clock pins are given apart, since they are clocked early on purpose.
 
-.. list-table:: Insertion delay and skew, ns, revision A (layout R34)
+.. list-table:: Insertion delay and skew, ns, revision A (layout R36)
    :header-rows: 1
 
    * - corner
@@ -54,10 +54,10 @@ clock pins are given apart, since they are clocked early on purpose.
      - ``clk_link`` mean
      - skew
    * - slow
-     - 2.349
-     - 2.225
+     - 2.348
+     - 2.224
      - 2.528
-     - 0.303
+     - 0.304
      - 1.542
      - 0.774
      - 0.076
@@ -78,7 +78,7 @@ clock pins are given apart, since they are clocked early on purpose.
      - 0.330
      - 0.042
 
-.. list-table:: Insertion delay and skew, ns, revision B (layout R35)
+.. list-table:: Insertion delay and skew, ns, revision B (layout R37)
    :header-rows: 1
 
    * - corner
@@ -248,11 +248,11 @@ corner a session, on the flow's parasitics of each corner.
      - test enable pins
      - setup slack, slow
      - hold slack, fast
-   * - A (layout R34)
+   * - A (layout R36)
      - 14,523
-     - +15.9 ns
-     - +0.569 ns
-   * - B (layout R35)
+     - +16.2 ns
+     - +0.510 ns
+   * - B (layout R37)
      - 15,385
      - +20.2 ns
      - +0.354 ns
