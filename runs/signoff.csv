@@ -18,17 +18,17 @@ arundo,wire_length_um,6.66714e+06
 arundo_revb,bench_cycles,1.09707e+06
 arundo_revb,bench_fit_cycles,43866
 arundo_revb,bench_pixel_rate,2
-arundo_revb,cell_area_um2,1.60377e+06
+arundo_revb,cell_area_um2,1.68113e+06
 arundo_revb,core_area_um2,3.62293e+06
 arundo_revb,die_area_um2,3.70834e+06
 arundo_revb,excepted_endpoints,31698
 arundo_revb,exceptions,12
 arundo_revb,final_utilization_pct,61.6531
-arundo_revb,hold_slack_ns,0.06557
+arundo_revb,hold_slack_ns,0.095648
 arundo_revb,max_delays_ns,48.333
 arundo_revb,period_ns,8.333
-arundo_revb,power_mw,53.8781
-arundo_revb,setup_slack_ns,0.335064
+arundo_revb,power_mw,55.1249
+arundo_revb,setup_slack_ns,0.635168
 arundo_revb,synth_cells,66315
 arundo_revb,timed_endpoints,128438
-arundo_revb,wire_length_um,6.69243e+06
+arundo_revb,wire_length_um,6.6733e+06
