@@ -56,7 +56,7 @@ revision A's to ``build/handoff`` and revision B's to ``build/revb/handoff``.
    * - file
      - contents
    * - ``arundo.gds``
-     - the layout, with the kit's cell and SRAM layouts merged in
+     - the layout, with the kit's cell and SRAM layouts merged in, and density fill (see Fill)
    * - ``arundo.lef``
      - the abstract: pins, and every layer that the block uses blocked over the whole die
    * - ``arundo_slow.lib``, ``arundo_typ.lib``, ``arundo_fast.lib``
@@ -160,10 +160,116 @@ same quarter-period budgets, and the chip should give ``scan_en`` no longer a
 path than the scan data pins to the block's south edge.
 
 Fill
-----
+====
 
-The GDS of either revision carries filler cells in every gap of the rows,
-but no metal, active or poly density fill. Sign-off's DRC ran the kit's
-deck without its density rules, and no density check has been run on the
-block, so the chip's fill must cover the block's area and be checked at the
-chip level.
+The GDS of either revision carries filler cells in every gap of the rows
+and density fill on Activ, GatPoly, Metal1 to Metal5 and TopMetal1, drawn
+on the kit's fill datatype (22) in the block's top cell. ``make gds`` first
+merges the layout into ``unfilled.gds``, and ``flow/fill_gds.py`` then adds
+the fill to ``final.gds`` in about two minutes. No fill is drawn over the
+SRAMs, and Activ and GatPoly fill also stay out of every cell outline, so
+they lie only in the macros' halos and the margin of the die. TopMetal2 is
+left free for the chip, as it is in the block.
+
+The fill is the free room of each layer cut into squares, kept from every
+wire, pin, via and strap at the spacings of the kit's fill rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - squares
+     - space between them
+     - space to drawn shapes
+   * - Activ
+     - 1.0 to 4.8 um
+     - 0.6 um
+     - 0.42 um to Activ, 1.1 um to cells, GatPoly and Cont, 1.0 um to NWell
+   * - GatPoly
+     - 0.8 to 4.8 um
+     - 1.0 um
+     - 1.1 um, and 0.8 um to the Activ fill
+   * - Metal1 to Metal5
+     - 1.0 to 4.95 um
+     - 0.45 um
+     - 0.42 um, and 1.0 um to the macros and the die's edge
+   * - TopMetal1
+     - 5 to 10 um
+     - 3.05 um
+     - 3.0 um, and 4.9 um to the macros and the die's edge
+
+Each layer is cut by a second mesh half a pitch over the room that the
+first one left. A piece cut from a slanted edge can be narrower than its
+width or closer than its space across a corner, so every piece that a
+width or space check finds is dropped (about 5% of the Metal2 pieces). The
+kit's own filler patterns are sparser (3.5 um metal squares 1.5 um apart)
+and left Metal2, Metal3 and Metal5 under their 35% minimum, because the
+SRAMs take 28% of the die and the room between the wires is narrow.
+
+The density over the die, before and after fill:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - rule, min to max
+     - revision A
+     - revision B
+   * - Activ
+     - 35 to 55%
+     - 34.2 to 37.2%
+     - 34.6 to 37.6%
+   * - GatPoly
+     - at least 15%
+     - 20.6 to 20.7%
+     - 20.1 to 20.2%
+   * - Metal1
+     - 35 to 60%
+     - 30.5 to 47.1%
+     - 31.3 to 46.5%
+   * - Metal2
+     - 35 to 60%
+     - 16.9 to 43.6%
+     - 16.8 to 43.5%
+   * - Metal3
+     - 35 to 60%
+     - 22.9 to 40.0%
+     - 23.0 to 39.8%
+   * - Metal4
+     - 35 to 60%
+     - 20.6 to 48.3%
+     - 21.2 to 47.8%
+   * - Metal5
+     - 35 to 60%
+     - 13.8 to 38.1%
+     - 14.5 to 37.6%
+   * - TopMetal1
+     - 25 to 70%
+     - 7.8 to 38.2%
+     - 7.8 to 38.2%
+   * - TopMetal2
+     - 25 to 70%
+     - 0%
+     - 0%
+
+Sign-off's DRC runs the kit's density rules on both revisions
+(``[decks] density = true``), which hold the global figures above and
+Activ between 25% and 65% and Metal1 to Metal5 between 25% and 75% in every window of
+800 x 800 um. On both revisions every rule of the kit's decks passes
+except TM2.c, and every global figure and window figure is within its
+limits. The thinnest window is Metal5 at 25.3% on revision A (25% minimum,
+window 800 to 1600 um by 0 to 800 um, over two of the large SRAMs). The
+density rules run in a deck of their own beside the others and took about
+12 minutes of a DRC run of about 60 minutes.
+
+Left to the chip:
+
+* TopMetal2. The block has none by design, so the kit's global minimum
+  of 25% (TM2.c) fails at block level at 0%, and the rule stays open until
+  the chip's TopMetal2 routing and fill over the block bring it up.
+* The fill's capacitance. The fill is in the GDS only, so the block's
+  SPEF and timing models leave it out. In the router's extraction, fill
+  in the database (its own density fill on revision A, Metal1 to
+  TopMetal1) raised the total wire capacitance from 1071.6 pF to
+  1093.4 pF (2.0%) and took 0.023 ns off the worst setup slack at the
+  slow corner (0.763 to 0.740 ns, without OCV).
