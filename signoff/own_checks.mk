@@ -25,13 +25,13 @@ OWN_UTILIZATION ?=
 KIT_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
-.PHONY: own-checks own-checks-fail own-scan own-reset-x own-layout own-port-clocks \
+.PHONY: own-checks own-checks-fail own-scan own-reset-x own-layout own-port-clocks own-topmetal2 own-topmetal2-fail \
 	own-scan-fail own-reset-x-fail own-layout-fail own-port-clocks-fail \
 	own-plant-scan own-plant-layout own-plant-port-clocks
 
-own-checks: own-scan own-reset-x own-layout own-port-clocks
+own-checks: own-scan own-reset-x own-layout own-port-clocks own-topmetal2
 
-own-checks-fail: own-scan-fail own-reset-x-fail own-layout-fail own-port-clocks-fail
+own-checks-fail: own-scan-fail own-reset-x-fail own-layout-fail own-port-clocks-fail own-topmetal2-fail
 
 # Runs of a check
 # A check passes only when it exits cleanly and its log holds the passing line; a time-out fails.
@@ -115,14 +115,29 @@ own-port-clocks-fail:
 		|| { tail -20 $(OWN_BUILD)/bad/detour.log; echo "port clocks: the bad layout could not be made"; exit 1; }
 	$(call own_check_fails,port clocks,$(OWN_BUILD)/bad/port_clocks.log,env OWN_DEF=$(OWN_BUILD)/bad/detour.def OWN_SDC=$(SDC_func) OWN_WORK=$(OWN_BUILD)/bad $(PORT_CLOCKS),^FAIL clk_core port register skew,1)
 
+# TopMetal2 left to the chip
+# The kit's density deck holds TopMetal2 to its global minimum (TM2.c), a rule of the whole chip, while the
+# block leaves that layer free for the chip's routes and fill. This check stands in: the GDS has no shape on it.
+OWN_GDS ?= $(BACKEND)/final.gds
+
+own-topmetal2:
+	$(call own_inputs,TopMetal2 free,$(OWN_GDS))
+	$(call own_check,TopMetal2 free,$(OWN_BUILD)/topmetal2.log,$(MERGE_PYTHON) signoff/scripts/topmetal2_free.py $(OWN_GDS),^PASS TopMetal2)
+
+own-topmetal2-fail:
+	@mkdir -p $(OWN_BUILD)/bad
+	$(MERGE_PYTHON) signoff/scripts/topmetal2_free.py --plant $(OWN_BUILD)/bad/topmetal2.gds
+	$(call own_check_fails,TopMetal2 free,$(OWN_BUILD)/bad/topmetal2.log,$(MERGE_PYTHON) signoff/scripts/topmetal2_free.py $(OWN_BUILD)/bad/topmetal2.gds,^FAIL TopMetal2: 1 shapes,1)
+
 # Faults planted in the layout under judgment
 # Sign-off's faults check runs these in a copy of the project and its build, then the check itself, which
 # must fail there. They damage built files, so they are never run in a working build.
 
-# Chain 4's last flop is cut off from its scan output.
+# Chain 4's last flop is cut off from its scan output, which an assignment or a port buffer drives.
 own-plant-scan:
-	@grep -q '^ *assign scan_out\[4\] = ' $(OWN_NETLIST) || { echo "no scan_out[4] assignment in $(OWN_NETLIST)"; exit 1; }
-	sed -i -E "s/^( *assign scan_out\[4\] = ).*;/\1 1'b0;/" $(OWN_NETLIST)
+	@grep -q -E '^ *assign scan_out\[4\] = |\.(X|Y)\(scan_out\[4\]\)' $(OWN_NETLIST) \
+		|| { echo "no driver of scan_out[4] in $(OWN_NETLIST)"; exit 1; }
+	sed -i -E "s/^( *assign scan_out\[4\] = ).*;/\1 1'b0;/; s/\.(X|Y)\(scan_out\[4\]\)/.\1()/" $(OWN_NETLIST)
 
 # The layout and its floorplan become the small off-target outline.
 own-plant-layout:
