@@ -308,7 +308,7 @@ kit's own filler patterns are sparser (3.5 um metal squares 1.5 um apart)
 and left Metal2, Metal3 and Metal5 under their 35% minimum, because the
 SRAMs take 28% of the die and the room between the wires is narrow.
 
-The density over the die, before and after fill:
+The density over the die, before and after fill, on layouts R36 and R37:
 
 .. list-table::
    :header-rows: 1
@@ -319,32 +319,32 @@ The density over the die, before and after fill:
      - revision B
    * - Activ
      - 35 to 55%
-     - 34.2 to 37.2%
      - 34.6 to 37.6%
+     - 35.0 to 38.1%
    * - GatPoly
      - at least 15%
-     - 20.6 to 20.7%
-     - 20.1 to 20.2%
+     - 20.3 to 20.4%
+     - 19.7 to 19.8%
    * - Metal1
      - 35 to 60%
-     - 30.5 to 47.1%
-     - 31.3 to 46.5%
+     - 31.1 to 46.8%
+     - 32.0 to 46.2%
    * - Metal2
      - 35 to 60%
-     - 16.9 to 43.6%
-     - 16.8 to 43.5%
+     - 17.1 to 42.8%
+     - 17.2 to 42.4%
    * - Metal3
      - 35 to 60%
-     - 22.9 to 40.0%
-     - 23.0 to 39.8%
+     - 23.4 to 39.3%
+     - 23.5 to 39.0%
    * - Metal4
      - 35 to 60%
-     - 20.6 to 48.3%
-     - 21.2 to 47.8%
+     - 21.2 to 49.0%
+     - 21.1 to 48.6%
    * - Metal5
      - 35 to 60%
-     - 13.8 to 38.1%
-     - 14.5 to 37.6%
+     - 13.6 to 40.7%
+     - 13.6 to 40.3%
    * - TopMetal1
      - 25 to 70%
      - 7.8 to 38.2%
@@ -357,12 +357,12 @@ The density over the die, before and after fill:
 Sign-off's DRC runs the kit's density rules on both revisions
 (``[decks] density = true``), which hold the global figures above and
 Activ between 25% and 65% and Metal1 to Metal5 between 25% and 75% in every window of
-800 x 800 um. On both revisions every rule of the kit's decks passes
-except TM2.c, and every global figure and window figure is within its
-limits. The thinnest window is Metal5 at 25.3% on revision A (25% minimum,
-window 800 to 1600 um by 0 to 800 um, over two of the large SRAMs). The
-density rules run in a deck of their own beside the others and took about
-12 minutes of a DRC run of about 60 minutes.
+800 x 800 um. Revision A's release run R38 passed every rule of the kit's decks but
+TM2.c. On the earlier layouts that the fill was first drawn on, the thinnest
+window was Metal5 at 25.3% on revision A (25% minimum, window 800 to 1600 um
+by 0 to 800 um, over two of the large SRAMs), so a change of the routes
+there can bring it to its limit. The density rules run in a deck of their
+own beside the others, in about 12 minutes.
 
 Left to the chip:
 
@@ -371,7 +371,8 @@ Left to the chip:
   the chip's TopMetal2 routing and fill over the block bring it up.
 * The fill's capacitance. The fill is in the GDS only, so the block's
   SPEF and timing models leave it out. In the router's extraction, fill
-  in the database (its own density fill on revision A, Metal1 to
-  TopMetal1) raised the total wire capacitance from 1071.6 pF to
-  1093.4 pF (2.0%) and took 0.023 ns off the worst setup slack at the
-  slow corner (0.763 to 0.740 ns, without OCV).
+  in the database (its own density fill, Metal1 to TopMetal1) raised the
+  total wire capacitance by 2.0% on release 1.0's layout and took 0.020 ns
+  off the worst setup slack of R36 (+1.101 to +1.081 ns) and 0.019 ns off
+  R37's (+1.025 to +1.006 ns), on the flow's corner parasitics. Hold
+  changed by under 0.003 ns.
