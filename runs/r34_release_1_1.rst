@@ -295,7 +295,95 @@ passed 4 of 4, and the planted netlist failed the scan shift check with 20
 ``scan_out[4] is z`` lines. A whole release run of revision A on that commit
 was not repeated. The project's own checks passed after R38.
 
-R39, revision B's release run on commit 8f1938c, had not ended when this record was written.
+R39 is ``make signoff-revb`` on a clean checkout of commit 8f1938c. It
+rebuilt revision A and then revision B from it, and
+``signoff run signoff/arundo_revb.toml --release`` ended in 46 minutes:
+
+::
+
+    PASS  electrical   28 of 28 items passed
+    PASS  slack        57 of 57 items passed
+    PASS  lvs          12 of 12 items passed
+    FAIL  drc          3 of 4 items passed
+            fail rule/TM2.c: ... [open: tool: as for arundo, revision B leaves TopMetal2 to the chip ...]
+    FAIL  record       18 of 19 items passed
+            fail final_utilization_pct: 64.627, recorded as 61.653 (within 1.23)
+    SIGNOFF FAIL arundo_revb (not signed off): 30 passed; failed: drc, record
+
+The record's final utilization had been written by hand from release 1.0's
+run, since the record run does not produce it; it is corrected to 64.627,
+and the run was not repeated. Revision B's own checks passed after it:
+scan shift, four-state reset, layout targets, port clocks, TopMetal2 free,
+the grid's 23,035 VDD and 23,767 VSS wires and vias as revision A's, and
+the abstract's 122 pins with 168 shapes as revision A's.
+
+Revision B's worst setup paths in R39. Its functional worst is a reset
+recovery into the weighting's chain (+1.052 ns), and the operand selects no
+longer set it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - start
+     - end (group)
+     - slack
+     - launch clock, data (cells), capture clock, check, uncertainty, CRPR
+     - largest data stages
+   * - func, slow
+     - ``u_core_reset.stage2_q$_DFF_PN0_``
+     - ``u_fit_engine.u_pass.u_weight.u_weight_chain.q[87]$_DFF_PP0_`` (asynchronous)
+     - +1.052
+     - 2.62, 6.56 (43), 2.35, recovery 0.24, 0.25, 0.03
+     - sg13g2_sdfrbpq_1 0.35, sg13g2_buf_2 0.24
+   * - func, typ
+     - ``u_core_reset.stage2_q$_DFF_PN0_``
+     - ``g_bank[0].u_edge_bank.taken[1]$_DFF_PP0_`` (asynchronous)
+     - +3.739
+     - 1.63, 4.09 (42), 1.47, recovery 0.14, 0.25, 0.05
+     - sg13g2_sdfrbpq_1 0.22, sg13g2_buf_4 0.17
+   * - func, fast
+     - ``s_pix_tlast (input port clocked by clk_core)``
+     - ``u_pix_in.port_last_q$_DFF_P_`` (clk_core)
+     - +4.202
+     - 1.11, 3.63 (4), 0.99, setup 0.13, 0.25, 0.00
+     - input 3.30, sg13g2_dlygate4sd3_1 0.28
+   * - shift, slow
+     - ``rst_core_n (input port)``
+     - ``g_bank[0].u_edge_bank.taken[3]$_DFF_PP0_`` (path delay)
+     - +0.635
+     - 0.01, 7.45 (48), 0.00, recovery 0.24, 0.00, 0.00
+     - sg13g2_buf_4 0.27, sg13g2_buf_4 0.26
+   * - shift, typ
+     - ``rst_core_n (input port)``
+     - ``g_bank[0].u_edge_bank.taken[3]$_DFF_PP0_`` (path delay)
+     - +3.582
+     - 0.01, 4.61 (48), 0.00, recovery 0.14, 0.00, 0.00
+     - sg13g2_buf_4 0.17, sg13g2_buf_4 0.16
+   * - shift, fast
+     - ``rst_core_n (input port)``
+     - ``g_bank[0].u_edge_bank.taken[3]$_DFF_PP0_`` (path delay)
+     - +5.199
+     - 0.01, 3.04 (48), 0.00, recovery 0.09, 0.00, 0.00
+     - sg13g2_buf_4 0.11, sg13g2_buf_4 0.10
+   * - capture, slow
+     - ``rst_core_n (input port)``
+     - ``g_bank[0].u_edge_bank.taken[3]$_DFF_PP0_`` (path delay)
+     - +0.635
+     - 0.01, 7.45 (48), 0.00, recovery 0.24, 0.00, 0.00
+     - sg13g2_buf_4 0.27, sg13g2_buf_4 0.26
+   * - capture, typ
+     - ``rst_core_n (input port)``
+     - ``g_bank[0].u_edge_bank.taken[3]$_DFF_PP0_`` (path delay)
+     - +3.582
+     - 0.01, 4.61 (48), 0.00, recovery 0.14, 0.00, 0.00
+     - sg13g2_buf_4 0.17, sg13g2_buf_4 0.16
+   * - capture, fast
+     - ``rst_core_n (input port)``
+     - ``g_bank[0].u_edge_bank.taken[3]$_DFF_PP0_`` (path delay)
+     - +5.199
+     - 0.01, 3.04 (48), 0.00, recovery 0.09, 0.00, 0.00
+     - sg13g2_buf_4 0.11, sg13g2_buf_4 0.10
 
 What was not checked
 --------------------

@@ -36,3 +36,4 @@ R35,revision B's netlist on R34's settings,global route (175 congested places),0
 R36,R28's netlist with corner parasitics and slew limits; no multipliers' region; no cells in the pocket at the spine's east corner; 8 um bands at 30% under the top straps in the fit region (cap 58%); routed repair in capture then functional mode,GDS,1.101,0.000,0.095 (fast),0.0968,0,1568854,r34_release_1_1.rst
 R37,revision B's netlist on R36's settings and database,GDS,1.025,0.000,0.087 (fast),0.0960,0,1681132,r34_release_1_1.rst
 R38,R36 from a clean checkout: revision A's release 1.1 run (make signoff-reva); SIGNOFF FAIL on drc TM2.c and the scan fault's plant,GDS,1.101,0.000,0.095 (fast),0.0968,0,1568854,r34_release_1_1.rst
+R39,R37 from a clean checkout: revision B's release 1.1 run (make signoff-revb); SIGNOFF FAIL on drc TM2.c (open) and one stale record figure,GDS,1.025,0.000,0.087 (fast),0.0960,0,1681132,r34_release_1_1.rst

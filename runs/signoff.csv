@@ -23,7 +23,7 @@ arundo_revb,core_area_um2,3.62293e+06
 arundo_revb,die_area_um2,3.70834e+06
 arundo_revb,excepted_endpoints,31698
 arundo_revb,exceptions,12
-arundo_revb,final_utilization_pct,61.6531
+arundo_revb,final_utilization_pct,64.6271
 arundo_revb,hold_slack_ns,0.095648
 arundo_revb,max_delays_ns,48.333
 arundo_revb,period_ns,8.333
