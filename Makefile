@@ -13,6 +13,14 @@ HANDOFF := $(REVB_BUILD)/handoff
 SIGNOFF_CONFIG := signoff/arundo_revb.toml
 OWN_UTILIZATION := 0.56
 OWN_BUILD := $(REVB_BUILD)/own
+else ifeq ($(REVISION),a1)
+FLOW := $(REVA1_BUILD)/flow
+BACKEND := $(REVA1_BUILD)/backend
+HANDOFF := $(REVA1_BUILD)/handoff
+SIGNOFF_CONFIG := signoff/arundo_reva1.toml
+OWN_BUILD := $(REVA1_BUILD)/own
+OWN_FLOORPLAN := build/flow/floorplan.def
+OWN_CHAINS := build/flow/scan_chains.txt
 else
 FLOW := build/flow
 SIGNOFF_CONFIG := signoff/arundo.toml
@@ -94,14 +102,22 @@ check-constraints: $(FLOW)/placed.def
 
 check-layout: $(FLOW)/placed.def
 	python3 flow/check_layout.py --settings flow/settings.tcl --def $(FLOW)/placed.def \
-		--floorplan $(FLOW)/floorplan.def --chains $(FLOW)/scan_chains.txt
+		--floorplan $(FLOW)/floorplan.def --chains $(FLOW)/scan_chains.txt --spares $(FLOW)/spare_cells.txt
 
-# The same check on a small layout that breaks each rule must fail
+# The same check on a small layout that breaks each rule must fail, and a layout whose spares are too few,
+# too far apart and changed must fail each spare rule.
 check-layout-fails:
 	@if python3 flow/check_layout.py --settings flow/settings.tcl --def tests/cases/flow/bad_placed.def \
-		--floorplan tests/cases/flow/bad_placed.def --chains tests/cases/flow/bad_scan_chains.txt; then \
+		--floorplan tests/cases/flow/bad_placed.def --chains tests/cases/flow/bad_scan_chains.txt \
+		--spares tests/cases/flow/bad_spares.txt; then \
 		echo "check_layout.py passed a layout that breaks its rules"; exit 1; \
 	else echo "check_layout.py failed on the bad layout, as it must"; fi
+	@python3 flow/check_layout.py --settings flow/settings.tcl --def tests/cases/flow/bad_spares.def \
+		--floorplan - --chains - --spares tests/cases/flow/bad_spares.txt --only-spares > $(FLOW)/bad_spares.log; \
+	status=$$?; cat $(FLOW)/bad_spares.log; \
+	if test $$status -eq 1 && test $$(grep -c '^FAIL spare\(s\)\? \(count\|lattice\|unchanged\):' $(FLOW)/bad_spares.log) -eq 3; then \
+		echo "check_layout.py failed each spare rule on the bad spares, as it must"; \
+	else echo "check_layout.py did not fail every spare rule on the bad spares"; exit 1; fi
 
 # Equivalence of a layout's netlist with the RTL
 # $(1): folder of the check, $(2): layout database
@@ -178,8 +194,24 @@ REVB_REPORTS := clock-report mode-timing scan-enable-timing slack-table
 $(addprefix revb-,$(REVB_REPORTS)): revb-%:
 	$(REVB_MAKE) $*
 
-ifneq ($(REVISION),b)
-views: revb-handoff-views
+# Revision A1
+# Its sources are copies of rtl/ and tb/ with revision A1's patches applied, and design_reva1.json names
+# them. Its layout is a stage on revision A's final database, into build/reva1, and it keeps revision A's
+# floorplan, placement and scan chains.
+REVA1_MAKE := $(MAKE) REVISION=a1
+REVA1_SIGNOFF_CONFIG := signoff/arundo_reva1.toml
+REVA1_STAGES := synth eco finish gds handoff-views update-views equiv-final
+
+.PHONY: $(addprefix reva1-,$(REVA1_STAGES)) reva1-own-checks
+
+$(addprefix reva1-,$(REVA1_STAGES)): reva1-%: reva1-sources $(BACKEND)/final.def
+	$(REVA1_MAKE) $*
+
+reva1-own-checks: reva1-sources
+	$(REVA1_MAKE) -k own-checks own-eco-checks own-base-layers
+
+ifeq ($(REVISION),a)
+views: revb-handoff-views reva1-handoff-views
 endif
 
 # Sign-off's design and bench checks on the patched copy
@@ -205,12 +237,18 @@ bench:
 SIGNOFF_JOBS := 10
 SIGNOFF_FLAGS := --release
 
-.PHONY: signoff signoff-reva signoff-revb
-signoff: signoff-reva signoff-revb
+# Each revision is judged even when one before it fails, and any failure fails the target.
+.PHONY: signoff signoff-reva signoff-reva1 signoff-revb
+signoff:
+	status=0; for revision in reva reva1 revb; do $(MAKE) signoff-$$revision || status=1; done; exit $$status
 
 signoff-reva: gds handoff-views
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/arundo || status=1; \
 		$(MAKE) -k own-checks || status=1; exit $$status
+
+signoff-reva1: reva1-gds reva1-handoff-views
+	status=0; signoff run $(REVA1_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/arundo_reva1 || status=1; \
+		$(MAKE) -k reva1-own-checks || status=1; exit $$status
 
 signoff-revb: revb-gds revb-handoff-views
 	status=0; signoff run $(REVB_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/arundo_revb || status=1; \

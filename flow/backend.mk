@@ -82,12 +82,26 @@ define run_eco
 		$(BACKEND)/$(2).figures
 endef
 
+ifeq ($(REVISION),a1)
+# Revision A1's change in metal on revision A's final database
+$(BACKEND)/eco.inputs: $(REVA1_START) $(FLOW_SDC) $(SDC_PARTS) $(BACKEND_COMMON) flow/metal_eco.tcl FORCE
+	$(call stamp)
+
+$(BACKEND)/eco.def: $(BACKEND)/eco.inputs
+	@mkdir -p $(BACKEND)
+	START_DB=$(REVA1_START) BACKEND_DIR=$(BACKEND) FLOW_DIR=$(FLOW) SDC_FILE=$(FLOW_SDC) \
+		$(LAYOUT) flow/metal_eco.tcl > $(BACKEND)/eco.log 2>&1 || { tail -20 $(BACKEND)/eco.log; exit 1; }
+	@grep '^metal eco\|^figures' $(BACKEND)/eco.log
+	@awk '($$1 == "slew_violations" || $$1 == "drc") && $$2 > 0 {print "eco: " $$2 " " $$1; bad = 1} END {exit bad}' \
+		$(BACKEND)/eco.figures
+else
 $(BACKEND)/eco.inputs: $(BACKEND)/routed.def $(SDC_capture) $(BACKEND_COMMON) flow/eco.tcl FORCE
 	$(call stamp)
 
 $(BACKEND)/eco.def: $(BACKEND)/eco.inputs
 	$(call run_eco,routed,eco_capture,$(SDC_capture),0)
 	$(call run_eco,eco_capture,eco,$(FLOW_SDC),1)
+endif
 
 # Final database, DEF, netlist and SDC, with timing on extracted wires
 $(BACKEND)/finish.inputs: $(BACKEND)/eco.def $(BACKEND_COMMON) flow/finish.tcl flow/port_buffers.tcl FORCE

@@ -105,8 +105,10 @@ def read_def(path):
     die = [int(value) for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
     rows = [[int(value) for value in row] for row in re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M)]
     components = {}
+    component_statements = {}
     for statement in statements(text, "COMPONENTS"):
         words = statement.split()
+        component_statements[unescape(words[1])] = statement
         place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
         components[unescape(words[1])] = {
             "master": words[2],
@@ -133,7 +135,8 @@ def read_def(path):
     supply_layers = set()
     for statement in statements(text, "SPECIALNETS"):
         supply_layers.update(re.findall(r"(?:ROUTED|NEW) (\w+)", statement))
-    return {"units": units, "die": die, "rows": rows, "components": components, "pins": pins, "nets": nets,
+    return {"units": units, "die": die, "rows": rows, "components": components, "statements": component_statements,
+            "pins": pins, "nets": nets,
             "wire_layers": wire_layers, "supply_layers": supply_layers}
 
 
@@ -423,12 +426,160 @@ def check_chains(report, layout, masters, chains_path):
                 f"{twice} listed twice{': ' + '; '.join(problems[:5]) if problems else ''}")
 
 
+def read_spares(path):
+    """The spare record: pitch, groups {index: (x, y, region)} in um, cells {name: (master, x, y, orient)} in DEF units."""
+    pitch, groups, cells = None, {}, {}
+    for line in open(path):
+        words = line.split()
+        if words[:1] == ["pitch"]:
+            pitch = float(words[1])
+        elif words[:1] == ["group"]:
+            groups[int(words[1])] = (float(words[2]), float(words[3]), words[4])
+        elif words[:1] == ["cell"]:
+            cells[words[1]] = (words[2], int(words[3]), int(words[4]), words[5])
+        elif words:
+            raise ValueError(f"{path}: unknown line {line.strip()!r}")
+    return pitch, groups, cells
+
+
+DEF_ORIENT = {"R0": "N", "R180": "S", "MY": "FN", "MX": "FS", "R90": "W", "R270": "E", "MYR90": "FW", "MXR90": "FE"}
+SPARE_FREE_PINS = {"CLK", "SCD", "SCE"}
+CLOCK_GATES = re.compile(r"sg13g2_(s?lgcp)_")
+
+
+def check_spares(report, settings, layout, masters, record_path):
+    if not os.path.exists(record_path):
+        for rule in ("spare count", "spare lattice", "spares unchanged"):
+            report.rule(rule, False, f"{record_path} is missing")
+        return
+    try:
+        pitch, groups, recorded = read_spares(record_path)
+    except (ValueError, IndexError) as error:
+        for rule in ("spare count", "spare lattice", "spares unchanged"):
+            report.rule(rule, False, f"the record cannot be read: {error}")
+        return
+    units = layout["units"]
+    components = layout["components"]
+    wanted = int(settings["spare_groups"])
+    spares = {name for name in components if name.startswith("spare_")}
+    by_group = defaultdict(list)
+    for name in spares:
+        match = re.match(r"spare_(\d+)_", name)
+        by_group[int(match[1]) if match else -1].append(name)
+    sizes = {len(names) for names in by_group.values()}
+    report.rule("spare count", len(groups) == wanted and set(by_group) == set(groups) and len(sizes) == 1
+                and pitch == float(settings["spare_pitch"]),
+                f"{len(by_group)} groups of {sorted(sizes)} cells in the layout, {len(groups)} recorded, {wanted} planned, "
+                f"pitch {pitch} um")
+
+    # Lattice: every other standard cell within reach of a group's centre
+    reach = float(settings["spare_reach"])
+    centres = defaultdict(list)
+    for index, names in by_group.items():
+        boxes = [outline(components[name], masters, units) for name in names if components[name]["place"]]
+        if not boxes:
+            continue
+        x = (min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2 / units
+        y = (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2 / units
+        centres[(int(x // reach), int(y // reach))].append((x, y))
+    farthest, far_cell, counted = 0.0, None, 0
+    for name, component in components.items():
+        master = masters.get(component["master"])
+        if name in spares or not master or master["block"] or component["place"] is None \
+                or re.search(r"fill|decap|tap|antenna", component["master"]):
+            continue
+        box = outline(component, masters, units)
+        x, y = (box[0] + box[2]) / 2 / units, (box[1] + box[3]) / 2 / units
+        key = (int(x // reach), int(y // reach))
+        nearest = min((abs(x - gx) + abs(y - gy) for dx in (-1, 0, 1) for dy in (-1, 0, 1)
+                       for gx, gy in centres.get((key[0] + dx, key[1] + dy), [])), default=None)
+        if nearest is None:
+            nearest = min((abs(x - gx) + abs(y - gy) for group in centres.values() for gx, gy in group),
+                          default=float("inf"))
+        counted += 1
+        if nearest > farthest:
+            farthest, far_cell = nearest, name
+    report.rule("spare lattice", counted > 0 and farthest <= reach,
+                f"{counted} cells, the farthest {far_cell} at {farthest:.1f} um from a group, reach {reach} um")
+
+    # Unchanged: the same masters in the same places, fixed, tied to their own group's ties, outputs open
+    pin_of = defaultdict(dict)
+    for net, members in layout["nets"].items():
+        for inst, pin in members:
+            pin_of[inst][pin] = net
+    drivers = {}
+    for net, members in layout["nets"].items():
+        for inst, pin in members:
+            if inst != "PIN" and inst in components:
+                master = masters.get(components[inst]["master"])
+                if master and pin in master["pins"] and master["pins"][pin][0] == "OUTPUT":
+                    drivers[net] = (inst, pin)
+
+    def ungated_port(net, seen=0):
+        for inst, pin in layout["nets"].get(net, []):
+            if inst == "PIN":
+                return pin
+        driver = drivers.get(net)
+        if driver is None or seen > 64 or CLOCK_GATES.match(components[driver[0]]["master"]):
+            return None
+        return ungated_port(pin_of[driver[0]].get("A"), seen + 1)
+
+    problems = []
+    if set(recorded) != spares:
+        problems.append(f"{len(set(recorded) - spares)} recorded spares missing, {len(spares - set(recorded))} not recorded")
+    for name in sorted(set(recorded) & spares):
+        component = components[name]
+        master, x, y, orient = recorded[name]
+        place = component["place"]
+        if component["master"] != master:
+            problems.append(f"{name} is {component['master']}, was {master}")
+        if place is None or (place[0], place[1]) != (x, y) or place[2] != DEF_ORIENT.get(orient, orient):
+            problems.append(f"{name} is at {place}, was ({x}, {y}) {orient}")
+        status = re.search(r"\+ (FIXED|PLACED|FIRM)", layout["statements"].get(name, ""))
+        if not status or status[1] != "FIXED":
+            problems.append(f"{name} is not fixed")
+        group = name.split("_")[1]
+        lef = masters.get(component["master"], {"pins": {}})["pins"]
+        for pin, (direction, use, rects) in lef.items():
+            net = pin_of[name].get(pin)
+            if use in ("POWER", "GROUND"):
+                continue
+            if direction == "OUTPUT" and "_tie" in name:
+                members = [member for member in layout["nets"].get(net, []) if member != (name, pin)]
+                strangers = [inst for inst, _ in members if not inst.startswith(f"spare_{group}_")]
+                if net is None or strangers:
+                    problems.append(f"{name}/{pin} drives {strangers[:2] if net else 'nothing'}")
+            elif direction == "OUTPUT" and pin == "Q" and name.endswith("_flop"):
+                continue
+            elif direction == "OUTPUT":
+                if net is not None and len(layout["nets"].get(net, [])) > 1:
+                    problems.append(f"{name}/{pin} drives net {net}")
+            elif name.endswith("_flop") and pin == "CLK":
+                port = ungated_port(net)
+                if port not in ("clk_core", "clk_link"):
+                    problems.append(f"{name}/CLK has no ungated path from a clock port")
+            elif name.endswith("_flop") and pin in SPARE_FREE_PINS:
+                if net is None:
+                    problems.append(f"{name}/{pin} is open")
+            elif "diode" in name:
+                if net is not None:
+                    problems.append(f"{name}/{pin} is on net {net}")
+            else:
+                driver = drivers.get(net)
+                if driver is None or not driver[0].startswith(f"spare_{group}_tie"):
+                    problems.append(f"{name}/{pin} is not tied by its group")
+    report.rule("spares unchanged", bool(recorded) and not problems,
+                f"{len(recorded)} recorded cells, {len(problems)} changes{': ' + '; '.join(problems[:5]) if problems else ''}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--def", dest="placed", required=True)
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--chains", required=True)
+    parser.add_argument("--spares", required=True, help="the spare record of the placement")
+    parser.add_argument("--only-spares", action="store_true", help="judge the spare cells alone")
     arguments = parser.parse_args()
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lef")
@@ -437,6 +588,11 @@ def main():
     masters = read_lef(lefs)
     settings = read_settings(arguments.settings)
     report = Report()
+
+    if arguments.only_spares:
+        check_spares(report, settings, read_def(arguments.placed), masters, arguments.spares)
+        print(f"{report.failed} rules failed")
+        return 1 if report.failed else 0
 
     floorplan = read_def(arguments.floorplan)
     target = float(settings["target_utilization"])
@@ -451,6 +607,7 @@ def main():
     check_pins(report, settings, placed, boxes)
     check_layers(report, settings, placed)
     check_chains(report, placed, masters, arguments.chains)
+    check_spares(report, settings, placed, masters, arguments.spares)
 
     print(f"{report.failed} rules failed")
     return 1 if report.failed else 0

@@ -16,7 +16,7 @@ FLOW_SDC := $(SDC_func)
 # Scripts of each layout stage
 COMMON_SCRIPTS := flow/settings.tcl flow/views.tcl flow/queries.tcl flow/parasitics.tcl
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/scan_swap.tcl flow/pins.tcl flow/grid.tcl
-PLACE_SCRIPTS := flow/place.tcl flow/unit_regions.tcl flow/scan_stitch.tcl flow/ties_and_enable.tcl flow/timing_by_unit.tcl
+PLACE_SCRIPTS := flow/place.tcl flow/unit_regions.tcl flow/spare_cells.tcl flow/scan_stitch.tcl flow/ties_and_enable.tcl flow/timing_by_unit.tcl
 FLOORPLAN_SCRIPT := flow/floorplan.tcl
 FLOORPLAN_START :=
 PLACE_STAGE := flow/place.tcl
@@ -33,6 +33,13 @@ DESIGN := design_revb.json
 FLOORPLAN_SCRIPT := flow/eco_floorplan.tcl
 FLOORPLAN_SCRIPTS := flow/eco_floorplan.tcl flow/scan_swap.tcl flow/grid.tcl
 FLOORPLAN_START := $(REVB_START)
-PLACE_STAGE := flow/revb_stage.tcl
-PLACE_SCRIPTS += flow/revb_stage.tcl flow/revb_regions.tcl
+endif
+
+# Revision A1
+# Revision A1 changes revision A's final database in metal and vias alone, with spare cells. Its RTL is
+# synthesized only to give equivalence its reference. Its make targets run this Makefile with REVISION=a1.
+REVA1_BUILD := build/reva1
+REVA1_START := build/backend/final.odb
+ifeq ($(REVISION),a1)
+DESIGN := design_reva1.json
 endif

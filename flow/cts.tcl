@@ -35,8 +35,16 @@ dict for {name sink} $early_sinks {
 }
 
 # Register trees
+# The spare flops are open to the tree builder only while it runs, so that repair still keeps off them.
+set spare_flops [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] spare_*_flop]
+foreach name $spare_flops {
+    [$block findInst $name] setDoNotTouch 0
+}
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
+foreach name $spare_flops {
+    [$block findInst $name] setDoNotTouch 1
+}
 
 # Early taps
 # Each macro takes its clock from a tree net early enough to put it the set time ahead of the registers

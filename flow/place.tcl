@@ -27,10 +27,16 @@ set die_height [ord::dbu_to_microns [$die yMax]]
 set link_west [expr {$die_width - $core_margin_x - $east_strip_width}]
 
 source flow/unit_regions.tcl
+source flow/spare_cells.tcl
 
 # Density caps
-# Each region's boxes get a cap, so no band fills up beside an empty one. The fit engine's cap of 58% in
-# revision A leaves room beside its accumulators for revision B's weighting.
+# Each region's boxes get a cap, so no band fills up beside an empty one. The fit engine's cap of 58% was
+# set for revision A's 432,976 um2 of fit cells, and leaves room beside its accumulators for revision B's
+# weighting. Revision B's fit cells and the spare groups in the region take more of it, so the cap grows
+# with them and every netlist keeps that fill.
+set fit_spare_area [expr {[dict exists $spare_region_area fit] ? [dict get $spare_region_area fit] : 0.0}]
+set fit_density_cap [expr {max($fit_density_cap, ceil($fit_density_cap * ([dict get $area fit] + $fit_spare_area) / 432976.0))}]
+puts [format "fit cap: %.0f um2 of fit cells and %.0f um2 of spares under a cap of %.0f%%" [dict get $area fit] $fit_spare_area $fit_density_cap]
 dict for {name list} $boxes {
     set cap [expr {$name eq "fit" ? $fit_density_cap : $region_density_cap}]
     foreach box $list {
@@ -117,6 +123,14 @@ puts "read data: $read_nets SRAM read nets kept as they are, $moved_flops captur
 
 source flow/scan_stitch.tcl
 source flow/ties_and_enable.tcl
+
+# The spare flops are connected now and join the other spares outside repair. The tree builder alone may
+# touch them, in its own stage.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_*_flop [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
 
 # Repair and legalization
 # The caps and regions have shaped the global placement and go now: with the caps in place,

@@ -47,6 +47,36 @@ foreach inst [$block getInsts] {
         lappend scan_flops $inst
     }
 }
+
+# Clocks of the spare flops
+# A spare flop joins the domain of most of the flops nearest it. It hangs on that clock port's net, so that
+# the tree builder gives it a leaf ahead of every clock gate.
+set spare_neighbours 16
+set spare_clocks [dict create]
+set clocked {}
+foreach flop $scan_flops {
+    set net [[$flop findITerm CLK] getNet]
+    if {$net ne "NULL"} {
+        lappend clocked [list {*}[$flop getLocation] [clock_port $net]]
+    }
+}
+foreach flop $scan_flops {
+    if {![string match spare_* [$flop getName]]} {
+        continue
+    }
+    lassign [$flop getLocation] x y
+    set nearest [lrange [lsort -integer -index 0 [lmap entry $clocked {
+        list [expr {abs([lindex $entry 0] - $x) + abs([lindex $entry 1] - $y)}] [lindex $entry 2]
+    }]] 0 [expr {$spare_neighbours - 1}]]
+    set tally [dict create]
+    foreach entry $nearest {
+        dict incr tally [lindex $entry 1]
+    }
+    set port [lindex [lsort -stride 2 -index 1 -integer -decreasing $tally] 0]
+    [$flop findITerm CLK] connect [[$block findBTerm $port] getNet]
+    dict incr spare_clocks $port
+}
+puts "scan: spare flops by clock $spare_clocks"
 # Register names carry the kind of cell behind a dollar sign, which the two stages need not share.
 set flop_by_name [dict create]
 foreach flop $scan_flops {

@@ -25,13 +25,15 @@ OWN_UTILIZATION ?=
 KIT_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
+.PHONY: own-spares own-spares-fail
 .PHONY: own-checks own-checks-fail own-scan own-reset-x own-layout own-port-clocks own-topmetal2 own-topmetal2-fail \
 	own-scan-fail own-reset-x-fail own-layout-fail own-port-clocks-fail \
 	own-plant-scan own-plant-layout own-plant-port-clocks
 
-own-checks: own-scan own-reset-x own-layout own-port-clocks own-topmetal2
+# Revision A1 has put three spare groups to use, so its spares are not held as placed.
+own-checks: own-scan own-reset-x own-layout own-port-clocks own-topmetal2 $(if $(filter a1,$(REVISION)),,own-spares)
 
-own-checks-fail: own-scan-fail own-reset-x-fail own-layout-fail own-port-clocks-fail own-topmetal2-fail
+own-checks-fail: own-scan-fail own-reset-x-fail own-layout-fail own-port-clocks-fail own-topmetal2-fail own-spares-fail
 
 # Runs of a check
 # A check passes only when it exits cleanly and its log holds the passing line; a time-out fails.
@@ -98,6 +100,18 @@ BAD_OUTLINE := $(OWN_CASES)/off_target_outline.def
 
 own-layout-fail:
 	$(call own_check_fails,layout targets,$(OWN_BUILD)/bad/layout_targets.log,$(LAYOUT_TARGETS) --def $(BAD_OUTLINE) --floorplan $(BAD_OUTLINE),^FAIL (utilization|outline aspect|pin sides):,3)
+
+# Spare cells as placed: their count, the lattice, and every spare unchanged by the tree and repair
+OWN_SPARES ?= $(FLOW)/spare_cells.txt
+SPARE_CHECK = python3 -B flow/check_layout.py --settings flow/settings.tcl --floorplan - --chains - --only-spares
+
+own-spares:
+	$(call own_inputs,spare cells,$(OWN_DEF) $(OWN_SPARES))
+	$(call own_check,spare cells,$(OWN_BUILD)/spares.log,$(SPARE_CHECK) --def $(OWN_DEF) --spares $(OWN_SPARES),^0 rules failed)
+
+own-spares-fail:
+	$(call own_check_fails,spare cells,$(OWN_BUILD)/bad/spares.log,$(SPARE_CHECK) --def tests/cases/flow/bad_spares.def \
+		--spares tests/cases/flow/bad_spares.txt,^FAIL spares? (count|lattice|unchanged):,3)
 
 # Clock skew and insertion delay at the port registers
 PORT_CLOCKS = openroad -exit -no_splash -threads $(OWN_THREADS) signoff/scripts/port_clocks.tcl
@@ -177,3 +191,21 @@ own-abstract:
 own-abstract-fail:
 	$(call own_check_fails,pins as revision A's,$(OWN_BUILD)/bad/abstract_pins.log,$(ABSTRACT_PINS) --start $(OWN_CASES)/abstract_start.lef \
 		--lef $(OWN_CASES)/abstract_moved_pin.lef,^FAIL (outline|pins|pin names):,2)
+
+# Revision A1's layers below Metal1 as revision A's
+# A metal-only change keeps every base layer, fill included, so the two GDS files must agree there shape for
+# shape.
+OWN_START_GDS ?= build/backend/final.gds
+BASE_LAYERS = $(MERGE_PYTHON) signoff/scripts/base_layers_equal.py
+
+.PHONY: own-base-layers own-base-layers-fail
+
+own-base-layers:
+	$(call own_inputs,base layers as revision A's,$(OWN_START_GDS) $(OWN_GDS))
+	$(call own_check,base layers as revision A's,$(OWN_BUILD)/base_layers.log,$(BASE_LAYERS) $(OWN_START_GDS) $(OWN_GDS),^PASS base layers)
+
+own-base-layers-fail:
+	@mkdir -p $(OWN_BUILD)/bad
+	$(BASE_LAYERS) --plant $(OWN_BUILD)/bad/base_start.gds $(OWN_BUILD)/bad/base_moved.gds
+	$(call own_check_fails,base layers as revision A's,$(OWN_BUILD)/bad/base_layers.log,$(BASE_LAYERS) $(OWN_BUILD)/bad/base_start.gds \
+		$(OWN_BUILD)/bad/base_moved.gds,^(placed cells|top-cell shapes): 1 only,2)

@@ -154,3 +154,72 @@ that the SRAMs' inputs need (see *SRAM timing*), which also covers what
 detailed routing takes off. The repair on the routed layout reads the same
 corners as sign-off and works to 0.05 ns, since sign-off's hold read up to
 16 ps below the flow's on the layouts of release 1.0.
+
+Spare cells
+-----------
+
+From release 1.2 on, revision A's base layers stay fixed, and a later fix
+is made in metal with spare cells. The spares stand in groups on a square
+lattice of 150 um pitch over the standard-cell rows. In the open, a cell is
+then at most one pitch of Manhattan distance from a group's centre (half the
+pitch across and half along). The rows cover 3,622,932 - 1,021,651 =
+2,601,281 um2 of core beside the macros, which at 22,500 um2 a lattice point
+gives 115.6 groups. A point that falls on a macro or a strip without rows
+moves to rows within a quarter pitch, and one farther inside is dropped. That
+leaves 115 groups: 36 in the fit engine's region, 28 in the north band, 22 in
+the edge banks' rows, 16 in the link strip, 10 in the south band with the
+star unit and 3 between regions. Beside a macro whose lattice point was
+dropped, or in the port band along the die's edge, a cell can be up to
+183 um from a group, so the layout checks hold every cell within 190 um.
+
+Each group holds one small fix with a register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - count
+     - area, um2
+   * - ``sdfrbpq_1``, the scan flop with reset
+     - 1
+     - 63.5
+   * - ``inv_1`` and ``buf_1``
+     - 2 + 1
+     - 18.1
+   * - ``dlygate4sd3_1``, for hold
+     - 1
+     - 16.3
+   * - ``nand2_1``, ``nor2_1``
+     - 1 + 1
+     - 14.5
+   * - ``a21oi_1``, ``o21ai_1``
+     - 1 + 1
+     - 18.1
+   * - ``mux2_1``, ``xor2_1``
+     - 1 + 1
+     - 32.7
+   * - ``tiehi``
+     - 3
+     - 21.8
+   * - ``antennanp``
+     - 2
+     - 10.9
+   * - group
+     - 16
+     - 196.0
+
+Sign-off holds every net to the kit's fanout limit of 8, tie nets included,
+and the group's 21 inputs need three tie cells. That and the mux and XOR take
+the group from the plan's 170 um2 to 196 um2, and the lattice to 22,535 um2,
+1.66% of the 1,353,671 um2 of scan-inserted cells. A group is two rows of
+26.4 um and stands between the 12 um bands under the TopMetal1 straps, where
+the rails' via stacks leave the fewest tracks.
+
+The spares are fixed before global placement, so they count in every
+region's density cap. The fit engine's cap grows with them (from 58% to 59%
+in revision A), so that its cells keep the fill for which the cap was set.
+Spares are counted in the final utilization and are left out of the
+scan-inserted netlist's figure and of the synthesized cell count. Each spare
+flop is clocked from the clock port's net ahead of every clock gate, so it is
+a leaf of its domain's tree and draws clock power, about 3.5 uW at 120 MHz
+or 0.4 mW for all 115.
