@@ -21,6 +21,7 @@ SIGNOFF_CONFIG := signoff/arundo_reva1.toml
 OWN_BUILD := $(REVA1_BUILD)/own
 OWN_FLOORPLAN := build/flow/floorplan.def
 OWN_CHAINS := build/flow/scan_chains.txt
+SCAN_CHAINS := build/flow/scan_chains.txt
 else
 FLOW := build/flow
 SIGNOFF_CONFIG := signoff/arundo.toml
@@ -246,7 +247,7 @@ signoff-reva: gds handoff-views
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/arundo || status=1; \
 		$(MAKE) -k own-checks || status=1; exit $$status
 
-signoff-reva1: reva1-gds reva1-handoff-views
+signoff-reva1: reva1-synth reva1-gds reva1-handoff-views
 	status=0; signoff run $(REVA1_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/arundo_reva1 || status=1; \
 		$(MAKE) -k reva1-own-checks || status=1; exit $$status
 

@@ -427,19 +427,22 @@ def check_chains(report, layout, masters, chains_path):
 
 
 def read_spares(path):
-    """The spare record: pitch, groups {index: (x, y, region)} in um, cells {name: (master, x, y, orient)} in DEF units."""
-    pitch, groups, cells = None, {}, {}
+    """The spare record: pitch, groups {index: (x, y, region)} in um, cells {name: (master, x, y, orient)} in DEF
+    units, and the unit regions' boxes in um."""
+    pitch, groups, cells, regions = None, {}, {}, []
     for line in open(path):
         words = line.split()
         if words[:1] == ["pitch"]:
             pitch = float(words[1])
+        elif words[:1] == ["region"]:
+            regions.append(tuple(float(value) for value in words[2:6]))
         elif words[:1] == ["group"]:
             groups[int(words[1])] = (float(words[2]), float(words[3]), words[4])
         elif words[:1] == ["cell"]:
             cells[words[1]] = (words[2], int(words[3]), int(words[4]), words[5])
         elif words:
             raise ValueError(f"{path}: unknown line {line.strip()!r}")
-    return pitch, groups, cells
+    return pitch, groups, cells, regions
 
 
 DEF_ORIENT = {"R0": "N", "R180": "S", "MY": "FN", "MX": "FS", "R90": "W", "R270": "E", "MYR90": "FW", "MXR90": "FE"}
@@ -453,7 +456,7 @@ def check_spares(report, settings, layout, masters, record_path):
             report.rule(rule, False, f"{record_path} is missing")
         return
     try:
-        pitch, groups, recorded = read_spares(record_path)
+        pitch, groups, recorded, regions = read_spares(record_path)
     except (ValueError, IndexError) as error:
         for rule in ("spare count", "spare lattice", "spares unchanged"):
             report.rule(rule, False, f"the record cannot be read: {error}")
@@ -472,8 +475,10 @@ def check_spares(report, settings, layout, masters, record_path):
                 f"{len(by_group)} groups of {sorted(sizes)} cells in the layout, {len(groups)} recorded, {wanted} planned, "
                 f"pitch {pitch} um")
 
-    # Lattice: every other standard cell within reach of a group's centre
+    # Lattice: every other standard cell within reach of a group's centre, and a cell outside the unit regions
+    # (port buffers, repair buffers in the pocket at the spine's corner) within the outer reach
     reach = float(settings["spare_reach"])
+    outer_reach = float(settings["spare_outer_reach"])
     centres = defaultdict(list)
     for index, names in by_group.items():
         boxes = [outline(components[name], masters, units) for name in names if components[name]["place"]]
@@ -483,6 +488,7 @@ def check_spares(report, settings, layout, masters, record_path):
         y = (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2 / units
         centres[(int(x // reach), int(y // reach))].append((x, y))
     farthest, far_cell, counted = 0.0, None, 0
+    outer_farthest, outer_cell, outer_counted = 0.0, None, 0
     for name, component in components.items():
         master = masters.get(component["master"])
         if name in spares or not master or master["block"] or component["place"] is None \
@@ -496,11 +502,18 @@ def check_spares(report, settings, layout, masters, record_path):
         if nearest is None:
             nearest = min((abs(x - gx) + abs(y - gy) for group in centres.values() for gx, gy in group),
                           default=float("inf"))
-        counted += 1
-        if nearest > farthest:
-            farthest, far_cell = nearest, name
-    report.rule("spare lattice", counted > 0 and farthest <= reach,
-                f"{counted} cells, the farthest {far_cell} at {farthest:.1f} um from a group, reach {reach} um")
+        if any(x1 <= x <= x2 and y1 <= y <= y2 for x1, y1, x2, y2 in regions):
+            counted += 1
+            if nearest > farthest:
+                farthest, far_cell = nearest, name
+        else:
+            outer_counted += 1
+            if nearest > outer_farthest:
+                outer_farthest, outer_cell = nearest, name
+    report.rule("spare lattice", counted > 0 and farthest <= reach and outer_farthest <= outer_reach,
+                f"{counted} cells in the unit regions, the farthest {far_cell} at {farthest:.1f} um from a group "
+                f"(reach {reach} um), {outer_counted} outside, the farthest {outer_cell} at {outer_farthest:.1f} um "
+                f"(reach {outer_reach} um)")
 
     # Unchanged: the same masters in the same places, fixed, tied to their own group's ties, outputs open
     pin_of = defaultdict(dict)

@@ -56,9 +56,11 @@ $(HANDOFF)/arundo_%.lib: $(HANDOFF)/arundo.spef flow/timing_view.tcl $(FLOW_SDC)
 	mv $(HANDOFF)/arundo_$*.lib.new $@
 
 # Scan chains, from the stitching record and the final database
-$(HANDOFF)/arundo_scan_chains.txt: $(BACKEND)/final.def $(FLOW)/scan_chains.txt flow/scan_chain_view.tcl
+SCAN_CHAINS ?= $(FLOW)/scan_chains.txt
+
+$(HANDOFF)/arundo_scan_chains.txt: $(BACKEND)/final.def $(SCAN_CHAINS) flow/scan_chain_view.tcl
 	@mkdir -p $(HANDOFF)
-	BACKEND_DIR=$(BACKEND) CHAINS=$(FLOW)/scan_chains.txt CHAIN_FILE=$@ VIEW_TITLE="$(VIEW_TITLE)" $(LAYOUT) flow/scan_chain_view.tcl \
+	BACKEND_DIR=$(BACKEND) CHAINS=$(SCAN_CHAINS) CHAIN_FILE=$@ VIEW_TITLE="$(VIEW_TITLE)" $(LAYOUT) flow/scan_chain_view.tcl \
 		> $(HANDOFF)/scan_chains.log 2>&1 || { tail -20 $(HANDOFF)/scan_chains.log; exit 1; }
 
 # Committed views

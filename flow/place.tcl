@@ -50,7 +50,8 @@ dict for {name list} $boxes {
 # Density under the top straps
 # Each rail's via stack to a TopMetal1 strap takes Metal3 and Metal5 tracks, so gcells under the straps have
 # less room across. In the dense fit engine they ended the global route over capacity, so a band under each
-# strap is held to a lower density there.
+# strap is held to a lower density there. The bands are wider in the fit engine's part of the south band,
+# where nets run east and west past every strap.
 set strap_bands 0
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ni {POWER GROUND}} {
@@ -64,8 +65,9 @@ foreach net [[ord::get_db_block] getNets] {
             set middle [ord::dbu_to_microns [expr {([$wire xMin] + [$wire xMax]) / 2}]]
             foreach box [dict get $boxes fit] {
                 lassign $box x1 y1 x2 y2
-                set left [expr {max($x1, $middle - $strap_band_width / 2)}]
-                set right [expr {min($x2, $middle + $strap_band_width / 2)}]
+                set width [expr {$y2 <= $south_high ? $south_strap_band_width : $strap_band_width}]
+                set left [expr {max($x1, $middle - $width / 2)}]
+                set right [expr {min($x2, $middle + $width / 2)}]
                 if {$right > $left} {
                     create_blockage -region [list $left $y1 $right $y2] -max_density $strap_band_density
                     incr strap_bands

@@ -60,16 +60,18 @@ set region_density_cap 70
 set east_strip_width 320.0
 set south_split 640.0
 set bank_depth 50.0
-set strap_band_width 12.0
+set strap_band_width 8.0
+set south_strap_band_width 12.0
 set strap_band_density 30
 
 # Spare cells
-# Groups stand on a square lattice of this pitch over the standard-cell rows. A cell in the open is at most
-# one pitch of Manhattan distance from a group's centre, and one beside a macro or in the port band at
-# most spare_reach.
+# Groups stand on a square lattice of this pitch over the unit regions. A cell in the open is at most one
+# pitch of Manhattan distance from a group's centre, one beside a macro at most spare_reach, and one outside
+# the regions (the port band and the pocket at the spine's east corner) at most spare_outer_reach.
 set spare_pitch 150.0
 set spare_reach 190.0
-set spare_groups 115
+set spare_outer_reach 300.0
+set spare_groups 112
 
 # Repair of slews
 # Repair keeps a tenth of each slew limit in hand, so that the extracted wires of the routed layout, which

@@ -38,7 +38,7 @@ set row_ys [lsort -integer [dict keys $segments]]
 
 # Bands under the straps
 set bands {}
-set half_band [ord::microns_to_dbu [expr {$strap_band_width / 2}]]
+set half_band [ord::microns_to_dbu [expr {max($strap_band_width, $south_strap_band_width) / 2}]]
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} {
         continue
@@ -79,11 +79,28 @@ proc row_segment {row_y x} {
     return {}
 }
 
+# Groups stand in the unit regions alone. The pocket at the spine's east corner holds none, because the
+# nets of cells there turn round the spine's corner, where the global route ends over capacity.
+proc in_region {x y} {
+    global boxes
+    set x [ord::dbu_to_microns $x]
+    set y [ord::dbu_to_microns $y]
+    dict for {name list} $boxes {
+        foreach box $list {
+            lassign $box x1 y1 x2 y2
+            if {$x1 <= $x && $x <= $x2 && $y1 <= $y && $y <= $y2} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 # Nearest free place for a group's lower left corner
 # A point near a macro or a strip without rows moves to rows within a quarter pitch, and a point farther
 # inside is dropped. Starts are tried at the point and beside each strap band near it.
 proc spare_place {x y} {
-    global segments row_ys group_width group_height row_height pitch low_x high_x low_y high_y taken bands
+    global segments row_ys group_width group_height row_height pitch low_x high_x low_y high_y taken bands boxes
     set best {}
     set best_distance [expr {$pitch / 4}]
     set left [expr {$x - $group_width / 2}]
@@ -119,6 +136,9 @@ proc spare_place {x y} {
                 lappend orients [lindex $segment 2]
             }
             if {$row * $row_height < $group_height} {
+                continue
+            }
+            if {![in_region [expr {$start + $group_width / 2}] [expr {$row_y + $group_height / 2}]]} {
                 continue
             }
             set clash 0
@@ -244,6 +264,11 @@ foreach row_y [lmap {y - - - -} $row_ys {set y}] {
 # Record of the groups for the layout checks
 set record [open $out_dir/spare_cells.txt w]
 puts $record "pitch $spare_pitch"
+dict for {name list} $boxes {
+    foreach box $list {
+        puts $record "region $name $box"
+    }
+}
 set per_region [dict create]
 set spare_region_area [dict create]
 set group_area [expr {$spare_area / max(1, [llength $spare_groups])}]

@@ -159,18 +159,22 @@ Spare cells
 -----------
 
 From release 1.2 on, revision A's base layers stay fixed, and a later fix
-is made in metal with spare cells. The spares stand in groups on a square
-lattice of 150 um pitch over the standard-cell rows. In the open, a cell is
-then at most one pitch of Manhattan distance from a group's centre (half the
-pitch across and half along). The rows cover 3,622,932 - 1,021,651 =
-2,601,281 um2 of core beside the macros, which at 22,500 um2 a lattice point
-gives 115.6 groups. A point that falls on a macro or a strip without rows
-moves to rows within a quarter pitch, and one farther inside is dropped. That
-leaves 115 groups: 36 in the fit engine's region, 28 in the north band, 22 in
-the edge banks' rows, 16 in the link strip, 10 in the south band with the
-star unit and 3 between regions. Beside a macro whose lattice point was
-dropped, or in the port band along the die's edge, a cell can be up to
-183 um from a group, so the layout checks hold every cell within 190 um.
+is made in metal with spare cells. The spares stand in groups on a square lattice of 150 um pitch over the unit
+regions. In the open, a cell is then at most one pitch of Manhattan distance
+from a group's centre (half the pitch across and half along). The rows cover
+3,622,932 - 1,021,651 = 2,601,281 um2 of core beside the macros, which at
+22,500 um2 a lattice point gives 115.6 groups. A point that falls on a macro
+or a strip without rows moves to rows within a quarter pitch, and one farther
+inside is dropped. So is a point outside the unit regions: the pocket below
+the spine's east end holds no group, because a group there drew its nets
+round the spine's corner, where revision A's and revision B's global routes
+both ended one track over capacity. That leaves 112 groups: 36 in the fit
+engine's region, 28 in the north band, 22 in the edge banks' rows, 16 in the
+link strip and 10 in the south band with the star unit. Beside a macro whose
+lattice point was dropped, a cell in a unit region can be up to 183 um from a
+group, so the layout checks hold those within 190 um. Outside the regions,
+the port buffers along the die's edge and the few repair buffers that land in
+the pocket are held within 300 um.
 
 Each group holds one small fix with a register:
 
@@ -210,8 +214,8 @@ Each group holds one small fix with a register:
 
 Sign-off holds every net to the kit's fanout limit of 8, tie nets included,
 and the group's 21 inputs need three tie cells. That and the mux and XOR take
-the group from the plan's 170 um2 to 196 um2, and the lattice to 22,535 um2,
-1.66% of the 1,353,671 um2 of scan-inserted cells. A group is two rows of
+the group from the plan's 170 um2 to 196 um2, and the lattice to 21,947 um2,
+1.62% of the 1,353,671 um2 of scan-inserted cells. A group is two rows of
 26.4 um and stands between the 12 um bands under the TopMetal1 straps, where
 the rails' via stacks leave the fewest tracks.
 
@@ -222,4 +226,4 @@ Spares are counted in the final utilization and are left out of the
 scan-inserted netlist's figure and of the synthesized cell count. Each spare
 flop is clocked from the clock port's net ahead of every clock gate, so it is
 a leaf of its domain's tree and draws clock power, about 3.5 uW at 120 MHz
-or 0.4 mW for all 115.
+or 0.4 mW for all 112.
