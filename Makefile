@@ -141,7 +141,8 @@ include flow/handoff.mk
 include signoff/own_checks.mk
 
 # Revision B
-# Its sources are copies of rtl/ and tb/ with every patch in eco/ applied, and design_revb.json names them.
+# Its sources are copies of rtl/, tb/ and model/ with every patch in eco/ applied, revision A1's first, and
+# design_revb.json names them.
 # Its stages run this Makefile again with REVISION=b, into build/revb, after revision A's final database.
 REVB_SOURCES := $(REVB_BUILD)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -159,7 +160,7 @@ revb-design:
 revb-sources:
 	python3 eco/design_revb.py --check
 	rm -rf $(REVB_SOURCES).new && mkdir -p $(REVB_SOURCES).new
-	cp -r rtl tb $(REVB_SOURCES).new/
+	cp -r rtl tb model $(REVB_SOURCES).new/
 	@for patch in $(ECO_PATCHES); do \
 		echo "applying $$patch"; \
 		patch -d $(REVB_SOURCES).new -p1 --batch --forward --no-backup-if-mismatch < $$patch || exit 1; \
@@ -188,6 +189,8 @@ revb-bench: revb-sources
 
 revb-own-checks: revb-sources
 	$(REVB_MAKE) -k own-checks own-eco-checks
+
+include eco/reva1.mk
 
 # Sign-off's checks of the design files and the testbench, mutants, and coverage from RTL freeze on
 SIGNOFF_FUNCTION := lock,design,bench,mutants,coverage

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes design_revb.json: design.json with its RTL and bench files taken from the patched copy."""
+"""Writes design_revb.json: design.json with its RTL, bench and model taken from the patched copy."""
 
 import argparse
 import glob
@@ -10,8 +10,8 @@ import sys
 
 SOURCE_COPY = "build/revb/src"
 
-# Runs that a bench patch adds, beyond those of design.json
-EXTRA_RUNS = []
+# Runs that the bench patches add, revision A1's included, beyond those of design.json
+EXTRA_RUNS = ["+test=saturation +seed=15"]
 
 
 def patched_files(patches):
@@ -53,6 +53,7 @@ def revision_b(design, patches):
     bench["files"] = relocated(bench["files"], "tb", added, removed)
     bench["plusargs"] = bench["plusargs"] + EXTRA_RUNS
     result["bench"] = bench
+    result["model"] = f"{SOURCE_COPY}/{design['model']}"
     return result
 
 

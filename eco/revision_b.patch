@@ -19,7 +19,7 @@ diff -ruN a/rtl/arundo.sv b/rtl/arundo.sv
    );
  
    // Line buffers
-@@ -542,6 +544,7 @@
+@@ -547,6 +549,7 @@
        .cfg_position(active_position),
        .cfg_sun(active_sun),
        .cfg_fit(active_thresholds[127:64]),

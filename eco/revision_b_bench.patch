@@ -12,16 +12,16 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  ``BENCH PASS``. A failed check prints ``ERROR`` and the run ends with
  ``BENCH FAIL``, or a protocol assertion stops it at once.
  
-@@ -97,7 +99,7 @@
+@@ -99,7 +101,7 @@
  Full frames take 524,288 cycles, so the runs that compare fits with the model
  are long. The directed runs use short cut frames wherever a fit is not
  needed. The cycle counts below are those of the runs on the RTL as tested,
--10.6 million in all.
-+12.8 million in all.
+-11.8 million in all.
++14.0 million in all.
  
  All resets last their minimum length, 64 ns for ``rst_core_n`` and four
  ``clk_core`` cycles for ``rst_link_n``. The reset runs start the design from
-@@ -110,9 +112,16 @@
+@@ -112,9 +114,16 @@
       - ``clk_core`` cycles
       - what it shows
     * - ``workload``
@@ -41,7 +41,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
         staged while the first frame streams and turns the light 20 degrees
         off the columns. The first packet is held after its header until the
         result FIFO is full, and the rest is taken one word every 17 link
-@@ -141,7 +150,8 @@
+@@ -143,7 +152,8 @@
       - Same-scan candidates back to back ahead of the limb.
     * - ``config``
       - 1,072,000
@@ -51,7 +51,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
         BOUNDS packet, with gaps in ``s_cfg`` and back-pressure on ``m_res``. The
         second frame is fitted with a needle-shaped body along the optical axis
         and the principal point on a limb point, whose line of sight is then
-@@ -161,16 +171,26 @@
+@@ -163,16 +173,26 @@
         frame after are dropped and counted, and the held packet arrives
         intact.
     * - ``reset_core``
@@ -80,7 +80,16 @@ diff -ruN a/tb/README.rst b/tb/README.rst
     * - ``reset_both``
       - 95,000
       - Both resets together in mid-traffic, then with the link reset from 40 ns
-@@ -211,12 +231,21 @@
+@@ -188,6 +208,8 @@
+    * - ``saturation_fit``
+      - 1,072,000
+      - The same case in two full frames, both packets against the model.
++       Revision B runs both on case ``revb_saturation``, the same scene and
++       configuration through revision B's model.
+ 
+ In ``saturation`` a star of flux 16,400 is centred on a pixel, so its peak
+ is clipped to 4095 and its corners lie near 1,250, below the background
+@@ -232,12 +254,22 @@
     * - a SUN packet staged during a frame, light off the axes
       - ``sectors``, ``config``
       - ``workload``, second frame
@@ -96,17 +105,26 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  ``stars_lit``, ``sectors``, ``config`` and ``texture`` form the extra bench
  of the sign-off configuration, which counts for mutants and coverage outside
 -a release. Every one of the twelve runs is run by continuous integration in
-+a release. In revision B the main bench keeps the same five runs, 2.05
-+million cycles, and the extra bench adds ``outliers``, ``bounds`` and
++a release. In revision B the main bench keeps revision A1's six runs, 2.13
++million cycles, and the extra bench adds ``saturation_fit``, ``outliers``,
++``bounds`` and
 +``+test=workload +case=workload``, which fits revision A's workload with the
 +bounds at reset and so shows that a core reset returns them to zero. Every one of the twelve runs is run by continuous integration in
  the simulator (``bench-sim``, 33 seconds on the tests of commit 184ea03).
  
- Sign-off's bench check took 25.7 seconds for the five runs (workload 13.6 s,
+ Revision A1's design file adds ``+test=saturation +seed=15`` to the five runs,
 diff -ruN a/tb/arundo_tb.sv b/tb/arundo_tb.sv
 --- a/tb/arundo_tb.sv
 +++ b/tb/arundo_tb.sv
-@@ -22,6 +22,7 @@
+@@ -16,13 +16,14 @@
+   localparam int MAX_ERRORS = 20;
+   localparam string DIRECTED_CASE = "horizon";
+   localparam string BACKPRESSURE_CASE = "stars_lit";
+-  localparam string SATURATION_CASE = "saturation";
++  localparam string SATURATION_CASE = "revb_saturation";
+   localparam int RESULT_FIFO_WORDS = 16;
+   localparam int SLOW_DRAIN_EDGES = 16;
+   localparam int SLOW_DRAIN_WORDS = 8;
  
    // Run arguments
    string test_name = "workload";
@@ -114,7 +132,7 @@ diff -ruN a/tb/arundo_tb.sv b/tb/arundo_tb.sv
    int    seed = 1;
    real   core_period_ns = 8.333;
  
-@@ -859,10 +860,14 @@
+@@ -860,10 +861,14 @@
    endtask
  
    task automatic run_case(string name);
@@ -131,7 +149,7 @@ diff -ruN a/tb/arundo_tb.sv b/tb/arundo_tb.sv
      expected_packets = expected_packet_count(case_expect);
      send_case_frames(case_scene, case_config);
      wait_packets(expected_packets, 4 * FIT_LIMIT_CYCLES);
-@@ -909,6 +914,49 @@
+@@ -910,6 +915,49 @@
      drain_slowly(SLOW_DRAIN_EDGES);
    endtask
  
@@ -181,7 +199,7 @@ diff -ruN a/tb/arundo_tb.sv b/tb/arundo_tb.sv
    // Runs
    task automatic run_workload();
      longint cycles;
-@@ -917,10 +965,13 @@
+@@ -918,10 +966,13 @@
      real rate;
  
      arm_watchdog(3 * FRAME_CYCLES);
@@ -196,7 +214,7 @@ diff -ruN a/tb/arundo_tb.sv b/tb/arundo_tb.sv
      if (first_packet_slow_words <= RESULT_FIFO_WORDS + 1 + SLOW_DRAIN_WORDS)
        fail($sformatf("only %0d words of the first packet were taken slowly, too few to keep the result FIFO full",
                       first_packet_slow_words));
-@@ -945,7 +996,7 @@
+@@ -946,7 +997,7 @@
  
    task automatic run_named_case(string name, int frames);
      arm_watchdog((frames + 1) * FRAME_CYCLES);
@@ -205,7 +223,7 @@ diff -ruN a/tb/arundo_tb.sv b/tb/arundo_tb.sv
    endtask
  
    task automatic send_first_configuration(scene source);
-@@ -1247,6 +1298,7 @@
+@@ -1315,6 +1366,7 @@
  
    task automatic run_reset_core();
      int held;
@@ -213,7 +231,7 @@ diff -ruN a/tb/arundo_tb.sv b/tb/arundo_tb.sv
      longint headers[$];
      logic [31:0] words[$];
  
-@@ -1300,6 +1352,26 @@
+@@ -1368,6 +1420,26 @@
        end
      end
  
@@ -240,7 +258,7 @@ diff -ruN a/tb/arundo_tb.sv b/tb/arundo_tb.sv
      check_no_more_packets();
    endtask
  
-@@ -1454,6 +1526,7 @@
+@@ -1522,6 +1594,7 @@
    initial begin
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
@@ -248,7 +266,7 @@ diff -ruN a/tb/arundo_tb.sv b/tb/arundo_tb.sv
      void'($value$plusargs("period_ns=%f", core_period_ns));
      void'($urandom(seed));
      note($sformatf("run %s, seed %0d, clk_core %.3f ns, clk_link %.1f ns", test_name, seed, core_period_ns,
-@@ -1481,7 +1554,12 @@
+@@ -1549,7 +1622,12 @@
        "config": begin
          res_ready_percent = 60;
          cfg_gap_percent = 30;
@@ -260,5 +278,5 @@ diff -ruN a/tb/arundo_tb.sv b/tb/arundo_tb.sv
 +        res_ready_percent = 60;
 +        run_named_case("revb_bounds", 2);
        end
-       "framing": run_framing();
-       "backpressure": run_backpressure();
+       "saturation": run_saturation();
+       "saturation_fit": run_named_case(SATURATION_CASE, 2);
