@@ -113,7 +113,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 top = "arundo_tb"
 files = ["$src/tb/arundo_scene.sv", "$src/tb/port_checks.sv", "$src/tb/arundo_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=backpressure +seed=9", "+test=stars_lit +seed=5", "+test=sectors +seed=2", "+test=config +seed=7", "+test=texture +seed=6", "+test=outliers +seed=13", "+test=bounds +seed=14", "+test=workload +case=workload +seed=1"]
+plusargs = ["+test=backpressure +seed=9", "+test=stars_lit +seed=5", "+test=sectors +seed=2", "+test=config +seed=7", "+test=texture +seed=6", "+test=saturation_fit +seed=16", "+test=outliers +seed=13", "+test=bounds +seed=14", "+test=workload +case=workload +seed=1"]
 
 # Clock-domain crossings
 [[crossing]]
@@ -152,3 +152,16 @@ scheme = "other"
 from = ["rst_core_n", "rst_link_n"]
 modes = ["capture"]
 reason = "in the test modes scan_mode takes the reset ports straight to the registers, so that the tester controls them"
+
+# The saturation flag planted wrong in revision A1's patch, which revision B takes first
+[[fault]]
+name = "saturation_flag_stuck"
+patch = "tests/cases/own/saturation_flag_stuck.patch"
+build = "make revb-sources"
+fails = "bench:run/test=saturation,seed=15"
+
+[[fault]]
+name = "saturation_flag_bit1"
+patch = "tests/cases/own/saturation_flag_bit1.patch"
+build = "make revb-sources"
+fails = "bench:run/test=saturation,seed=15"
