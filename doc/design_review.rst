@@ -228,3 +228,38 @@ its RTL was written. Rows B1 to B7 give the result.
        netlist and derives the added area part by part against the 1.353 mm2
        of scan-inserted cells.
      - synthesis of revision B alone (cells and area against revision A)
+
+Revision A1
+===========
+
+Revision A1's saturation flag (*Saturation flag* under *Star unit* in the
+specification) was checked against the committed cases before its bench
+runs were written. Row C1 gives the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - No case sets the flag. Every case runs with a star threshold of 450
+       and a background threshold of 1,000 over a sky of 200, and no listed
+       star peaks above 1,125, so a flag stuck at 0 or moved to bit 1 would
+       pass every run. A star centred on a pixel saturates only with its
+       corners near 1,164 or above, which the corner test drops at 1,000, and
+       a star whose diagonal neighbour is saturated passes no 12-bit
+       background threshold.
+     - high
+     - Case ``saturation`` (``revb_saturation`` in revision B) with a
+       background threshold of 1,400 under a surface of 1,500: a
+       pixel-centred star of flux 16,400 listed with the flag, a saturated
+       2 x 2 plateau of flux 28,000 that is not listed, and unsaturated stars
+       in both star-list halves. The specification derives when the flag can
+       be set.
+     - bench run ``saturation`` in both revisions' main benches and
+       ``saturation_fit`` in their extra benches; faults
+       ``saturation_flag_stuck`` and ``saturation_flag_bit1``

@@ -337,13 +337,23 @@ One result packet follows each processed frame, after its fit or sweep.
      - 31:16, 15:0
      - star ``k``: x and y centroid, unsigned, 1/64 pixel
    * - 15 + 2k
-     - 31:16, 15:4
-     - star ``k``: flux and peak pixel
+     - 31:16, 15:4, 0
+     - star ``k``: flux, peak pixel and saturation flag (revision A1)
 
 The last word carries ``m_res_tlast``. Unused bits are zero. Frame numbers
 count accepted frames from 0 after a core reset. Formats of the position and
 normal matrix are given in *Fit engine* in the specification, and of the star
 fields in *Star unit*.
+
+Revision A1 sets bit 0 of word ``15 + 2k`` when the star's peak pixel is
+4095, because the centroid of a saturated star is biased and should be
+weighted down. Revision A leaves that bit zero, and nothing else in the
+packets or at the ports differs. A star is listed only when its corners lie
+below the background threshold, so the flag can be set only with a
+background threshold above about a quarter of the way from the sky level to
+4095 (1,174 over a sky of 200). A star whose diagonal neighbour is also
+saturated is never listed. The derivation is given in *Saturation flag*
+under *Star unit* in the specification.
 
 If a core reset cuts a packet that has started at the port, the word on offer
 stays until it is accepted, and the packet is then closed by the abort word

@@ -1,5 +1,5 @@
-ECO: revision B
-===============
+ECO: revisions B and A1
+=======================
 
 ``revision_b.patch`` turns a copy of revision A's RTL into revision B's,
 which adds the robust weighting of *Revision B: robust weighting* in the
@@ -143,3 +143,98 @@ At the release bars the main bench alone took 28.2 seconds in sign-off's
 bench check and caught 27 of 30 mutants and 17 of 20 in control logic, with
 96.8% of lines and 94.8% of branches (*Revision B's testbench at the release
 bars*).
+
+Revision A1
+-----------
+
+Revision A1 is a metal-only change of revision A. Bit 0 of each star-list
+entry is set when the star's peak pixel is 4095, as *Saturation flag* under
+*Star unit* in the specification gives. Spare gates form the AND of the 12
+peak bits of the star unit's entry register and drive data bit 0 of the star
+list ``u_sl``. The register's bit 0 stays in place, so every register of
+revision A is kept and equivalence holds register by register. The RTL
+patch is written the same way, with ``sl_write_data`` unchanged and only the
+macro's data input bit 0 taken from the new AND.
+
+.. list-table::
+   :header-rows: 1
+
+   * - patch
+     - file
+     - change
+   * - ``revision_a1.patch``
+     - ``rtl/arundo.sv``
+     - ``sl_saturated``, the AND of ``sl_write_data[15:4]``, on data bit 0
+       of ``u_sl``
+   * - ``revision_a1_bench.patch``
+     - ``tb/arundo_scene.sv``
+     - the star finder sets bit 0 on a peak of 4095
+   * -
+     - ``tb/arundo_tb.sv``
+     - bits 3:1 are the unused ones, and the runs ``saturation`` and
+       ``saturation_fit``
+   * -
+     - ``tb/README.rst``
+     - the new runs
+   * - ``revision_a1_model.patch``
+     - ``model/star.py``
+     - ``star.entry`` sets bit 0 on a peak of 4095
+   * -
+     - ``model/README.rst``
+     - revision A1's cases
+
+``make reva1-sources`` copies ``rtl/``, ``tb/`` and ``model/`` into
+``build/reva1/src`` and applies the three patches, and ``design_reva1.json``,
+written by ``eco/design_reva1.py`` (``make reva1-design``), names the copy.
+Revision B's copy takes every patch in ``eco/`` in sorted order, so A1's come
+ahead of B's own and revision B carries the flag too. ``revision_b.patch`` and
+``revision_b_bench.patch`` are diffs against the copy with A1's patches
+applied.
+
+``eco/gen_cases_reva1.py`` writes case ``saturation`` from revision A1's
+model and ``revb_saturation`` from revision B's (``make reva1-cases``). The
+two hold the same scene and configuration, and revision B's model gives the
+same words with the bounds at reset. ``make reva1-model`` runs every
+committed case through both patched models, and all except the saturation
+cases come out as committed, because none of them lists a saturated star.
+
+The case's background threshold is 1,400, below a surface that darkens to
+1,500. Its stars stand above the dark cap of a body lit from below, on scans
+whose lit limb keeps them out of the edge list, so the fit is the same as
+without them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - star
+     - flux
+     - in the model
+   * - centred on pixel (430, 30)
+     - 16,400
+     - peak 4095, corners 1,225 to 1,264, listed with the flag in both frames
+   * - on the corner of pixels (520, 40) and (521, 41)
+     - 28,000
+     - a saturated 2 x 2 plateau whose first pixel has a saturated diagonal
+       neighbour, not listed
+   * - centred on pixel (360, 45)
+     - 15,440
+     - peak 4094 in frame 0, listed without the flag, and 4095 in frame 1
+   * - six others
+     - 2,200 to 4,100
+     - listed without the flag
+
+``make reva1-bench`` runs sign-off's design and bench checks with
+``signoff/arundo_reva1.toml``. Revision A1's main bench is revision A's five
+runs and ``+test=saturation +seed=15``, which cuts both frames three lines
+below the last star and compares the star fields with the model's. The
+extra bench adds ``+test=saturation_fit +seed=16``, both full frames against
+the model. Revision B's benches take the same two runs on
+``revb_saturation``. In sign-off's bench check the six main runs took 27.9
+seconds on revision A1 (``saturation`` 1.0 s of it) and 30.8 seconds on
+revision B (``saturation`` 1.6 s), on a machine shared with layout runs.
+
+The faults ``saturation_flag_stuck`` and ``saturation_flag_bit1`` of both
+sign-off configurations change ``revision_a1.patch`` so that the flag is
+stuck at 0 or drives bit 1 instead, and each must fail the saturation run
+(``make reva1-faults`` and ``make revb-faults``). No other run of either main
+bench lists a saturated star.

@@ -81,8 +81,51 @@ The rounded offset lies within -64 to 64, so ``x_c`` and ``y_c`` are unsigned
      - flux ``F``
    * - 15:4
      - peak pixel ``p(x, y)``
-   * - 3:0
+   * - 3:1
      - zero
+   * - 0
+     - saturation flag, 1 when ``p(x, y)`` is 4095 (revision A1; zero in
+       revision A)
+
+Saturation flag
+---------------
+
+The centroid of a saturated star is biased, because the clipped peak no
+longer weights the moments as the star's image does. Revision A1 therefore
+sets bit 0 of an entry when all 12 peak bits are 1, so that the navigation
+software can weight that star down. The flag is the AND of bits 15:4 of the
+entry register, formed after the register and fed straight to data bit 0 of
+``u_sl``. It adds no register and no cycle, and the register's own bit 0
+stays in place, still loaded with zero and no longer read. Bits 3:1, the
+other fields, the result packets and the ports are as in revision A.
+
+A flagged star must still pass the corner test, which limits when the flag
+can be set. In the verification scenes a star of flux ``F`` centred on a
+pixel adds ``F/4`` to its peak pixel, ``F/8`` to the four edge neighbours and
+``F/16`` to the four corners. Over a sky of level ``s`` the corners of a star
+whose peak just reaches 4095 are therefore
+
+.. code-block:: text
+
+   c = s + (4095 - s) / 4
+
+which is 1,174 at the scenes' sky of 200, and 1,164 at the least when the
+sky noise (0 to 39) lifts the peak alone. A star off the pixel centre gives
+its corners a larger share of the flux, so ``c`` is the lowest corner level
+of any saturated star. The flag can only be set when ``B`` lies above about
+a quarter of the way from the sky level to 4095. With the cases' background
+threshold of 1,000 a listed star peaks at about 3,400 at most, and no listed
+star of the other cases peaks above 1,125.
+
+A star whose diagonal neighbour is also saturated is never listed, whatever
+``B``. That neighbour is a corner at 4095, and no 12-bit ``B`` lies above
+it. A star centred on a pixel corner is the usual case: its four central
+pixels form a saturated plateau, and its first pixel in raster order has the
+other three after it.
+
+``B`` must also stay below the darkest lit surface, or the corner test no
+longer rejects the surface's local maxima. Case ``saturation`` therefore uses
+``B = 1,400`` under a surface that darkens to 1,500.
 
 Pipeline and divider
 --------------------
