@@ -1,12 +1,12 @@
 # Revision B's fit-engine unit bench: make -C tests/unit/fit_engine_revb [run] [COUNTS="2 3 4 5 6"] [BUILD=folder]
-# The RTL is revision A's with the patch of eco/ applied, in BUILD/src/rtl, unless RTL_DIR names another copy.
+# The RTL is revision A's with the RTL patches of eco/ applied, in BUILD/src/rtl, unless RTL_DIR names another copy.
 
 ROOT := $(abspath ../../..)
 BUILD ?= $(ROOT)/build/fit/unit_revb
 PYTHON ?= python3
 THREADS ?= 2
 COUNTS ?= 2 3 4 5 6
-PATCH := $(ROOT)/eco/revision_b.patch
+PATCHES := $(ROOT)/eco/revision_a1.patch $(ROOT)/eco/revision_b.patch
 
 ifeq ($(RTL_DIR),)
 RTL_DIR := $(BUILD)/src/rtl
@@ -32,12 +32,12 @@ run: vectors $(foreach n,$(COUNTS),$(BUILD)/obj_$(n)/Vtb_fit_engine)
 
 sources: $(SOURCES)
 
-# A copy of revision A's RTL with the patch applied
-$(BUILD)/src/applied: $(PATCH) $(wildcard $(ROOT)/rtl/*.sv)
+# A copy of revision A's RTL with revision A1's patch and revision B's applied in turn
+$(BUILD)/src/applied: $(PATCHES) $(wildcard $(ROOT)/rtl/*.sv)
 	rm -rf $(BUILD)/src
 	mkdir -p $(BUILD)/src
 	cp -r $(ROOT)/rtl $(BUILD)/src/rtl
-	cd $(BUILD)/src && patch -p1 --quiet --batch < $(PATCH)
+	cd $(BUILD)/src && for patch in $(PATCHES); do patch -p1 --batch < $$patch || exit 1; done
 	touch $@
 
 ifneq ($(SOURCES),)
