@@ -232,6 +232,10 @@ the model. Revision B's benches take the same two runs on
 ``revb_saturation``. In sign-off's bench check the six main runs took 27.9
 seconds on revision A1 (``saturation`` 1.0 s of it) and 30.8 seconds on
 revision B (``saturation`` 1.6 s), on a machine shared with layout runs.
+``make reva1-bench-sim`` runs revision A's twelve runs and the two saturation
+runs on revision A1 in the simulator (37 seconds), and
+``make reva1-bench-verilator`` the same in Verilator. Continuous integration
+runs ``reva1-bench`` and ``reva1-bench-sim``.
 
 The faults ``saturation_flag_stuck`` and ``saturation_flag_bit1`` of both
 sign-off configurations change ``revision_a1.patch`` so that the flag is

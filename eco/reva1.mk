@@ -39,6 +39,19 @@ reva1-model: reva1-sources revb-sources
 reva1-bench: reva1-sources
 	signoff run $(REVA1_SIGNOFF_CONFIG) --only lock,design,bench -j $(BENCH_JOBS) --out build/signoff/reva1_bench
 
+# Every run of revision A and the two saturation runs on revision A1, in the simulator and in Verilator
+REVA1_SIM := $(MAKE) SIM_BUILD=build/reva1/tb SIM_RTL="$(addprefix $(REVA1_SOURCES)/,$(SIM_RTL))" \
+	SIM_TB="$(addprefix $(REVA1_SOURCES)/,$(SIM_TB))" BENCH_RUNS="$(BENCH_RUNS) saturation saturation_fit" \
+	BENCH_ARGS_saturation="+test=saturation +seed=15" BENCH_ARGS_saturation_fit="+test=saturation_fit +seed=16"
+
+.PHONY: reva1-bench-sim reva1-bench-verilator
+
+reva1-bench-sim: reva1-sources
+	$(REVA1_SIM) bench-sim
+
+reva1-bench-verilator: reva1-sources
+	$(REVA1_SIM) bench-verilator
+
 # The planted flag faults must fail the saturation run
 reva1-faults: reva1-sources
 	signoff run $(REVA1_SIGNOFF_CONFIG) --only faults -j $(BENCH_JOBS) --out build/signoff/reva1_faults
