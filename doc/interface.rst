@@ -351,7 +351,7 @@ weighted down. Revision A leaves that bit zero, and nothing else in the
 packets or at the ports differs. A star is listed only when its corners lie
 below the background threshold, so the flag can be set only with a
 background threshold above about a quarter of the way from the sky level to
-4095 (1,174 over a sky of 200). A star whose diagonal neighbour is also
+4095. A star whose diagonal neighbour is also
 saturated is never listed. The derivation is given in *Saturation flag*
 under *Star unit* in the specification.
 

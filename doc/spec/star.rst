@@ -111,8 +111,8 @@ whose peak just reaches 4095 are therefore
 
 which is 1,174 at the scenes' sky of 200, and 1,164 at the least when the
 sky noise (0 to 39) lifts the peak alone. A star off the pixel centre gives
-its corners a larger share of the flux, so ``c`` is the lowest corner level
-of any saturated star. The flag can only be set when ``B`` lies above about
+its brightest corner a larger share of the flux, so no saturated star has
+all four corners below ``c``. The flag can only be set when ``B`` lies above about
 a quarter of the way from the sky level to 4095. With the cases' background
 threshold of 1,000 a listed star peaks at about 3,400 at most, and no listed
 star of the other cases peaks above 1,125.
