@@ -258,8 +258,9 @@ runs were written. Row C1 gives the result.
        background threshold of 1,400 under a surface of 1,500: a
        pixel-centred star of flux 16,400 listed with the flag, a saturated
        2 x 2 plateau of flux 28,000 that is not listed, and unsaturated stars
-       in both star-list halves. The specification derives when the flag can
-       be set.
+       in both star-list halves, twelve of them with one peak bit clear each.
+       The specification derives when the flag can be set.
      - bench run ``saturation`` in both revisions' main benches and
        ``saturation_fit`` in their extra benches; faults
-       ``saturation_flag_stuck`` and ``saturation_flag_bit1``
+       ``saturation_flag_stuck``, ``saturation_flag_bit1`` and
+       ``saturation_flag_without_msb``

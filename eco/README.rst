@@ -201,7 +201,7 @@ cases come out as committed, because none of them lists a saturated star.
 The case's background threshold is 1,400, below a surface that darkens to
 1,500. Its stars stand above the dark cap of a body lit from below, on scans
 whose lit limb keeps them out of the edge list, so the fit is the same as
-without them.
+without them, which the generator checks.
 
 .. list-table::
    :header-rows: 1
@@ -216,9 +216,11 @@ without them.
      - 28,000
      - a saturated 2 x 2 plateau whose first pixel has a saturated diagonal
        neighbour, not listed
-   * - centred on pixel (360, 45)
-     - 15,440
-     - peak 4094 in frame 0, listed without the flag, and 4095 in frame 1
+   * - twelve centred on pixels (360, 45) and (350, 15) to (570, 15)
+     - 7,308 to 15,500
+     - peaks of 4095 less one power of two in frame 0, listed without the
+       flag, so that each input of the AND is seen low alone; two reach 4095
+       in frame 1 and are flagged there
    * - six others
      - 2,200 to 4,100
      - listed without the flag
@@ -237,8 +239,13 @@ runs on revision A1 in the simulator (37 seconds), and
 ``make reva1-bench-verilator`` the same in Verilator. Continuous integration
 runs ``reva1-bench`` and ``reva1-bench-sim``.
 
-The faults ``saturation_flag_stuck`` and ``saturation_flag_bit1`` of both
-sign-off configurations change ``revision_a1.patch`` so that the flag is
-stuck at 0 or drives bit 1 instead, and each must fail the saturation run
-(``make reva1-faults`` and ``make revb-faults``). No other run of either main
-bench lists a saturated star.
+The faults ``saturation_flag_stuck``, ``saturation_flag_bit1`` and
+``saturation_flag_without_msb`` of both sign-off configurations change
+``revision_a1.patch`` so that the flag is stuck at 0, drives bit 1 instead,
+or leaves the peak's top bit out of the AND. Each must fail the saturation
+run (``make reva1-faults`` and ``make revb-faults``), and the other five runs
+of the main bench pass with them, because none of them lists a saturated
+star. The twelve stars just short of saturation were added after a first
+version of the case with a single star at 4094: there, an AND that left out
+any one of the peak bits 11:1 still passed the saturation run. With them,
+each of the 12 inputs left out in turn fails the run in the simulator.

@@ -30,10 +30,13 @@ SEEDS = (0x5A70_0001, 0x5A70_0002)
 # them out of the edge list.
 FLAGGED_STAR = (430, 30, 16400)
 PLATEAU_STAR = (520.5, 40.5, 28000)
-NEAR_STAR = (360, 45)
 FAINT_STARS = [(100.3, 20.7, 2600), (250.6, 70.2, 4100), (700.2, 35.9, 3300), (900.8, 55.4, 2200),
                (600.4, 62.1, 3800), (180.45, 66.3, 3000)]
-NEAR_PEAK = 4094
+
+# Pixel-centred stars whose peaks in frame 0 have one bit clear each, so that every input of the flag's
+# AND is seen low alone
+NEAR_STARS = [(360, 45)] + [(350 + 20 * i, 15) for i in range(4)] + [(450 + 20 * i, 15) for i in range(7)]
+NEAR_PEAKS = [4095 - (1 << bit) for bit in range(12)]
 
 
 def load_model(folder):
@@ -67,12 +70,10 @@ def configuration(attitude, start, sun_words):
             + packet(kind['thresholds'], thresholds))
 
 
-def near_star(frames, stars):
-    """Pixel-centred star whose peak in frame 0 is one below saturation."""
-    x, y = NEAR_STAR
+def near_stars(frames, stars):
+    """Stars of NEAR_STARS whose peaks in frame 0 are NEAR_PEAKS."""
     image = scene.render(dict(frames=frames, stars=stars), 0)
-    flux = 4 * (NEAR_PEAK - int(image[y, x]))
-    return subpixel(x, y, flux)
+    return [subpixel(x, y, 4 * (peak - int(image[y, x]))) for (x, y), peak in zip(NEAR_STARS, NEAR_PEAKS)]
 
 
 def saturation():
@@ -88,7 +89,7 @@ def saturation():
         covered.append(cover)
 
     stars = [subpixel(*FLAGGED_STAR), subpixel(*PLATEAU_STAR)] + [subpixel(*s) for s in FAINT_STARS]
-    stars.append(near_star(frames, stars))
+    stars += near_stars(frames, stars)
     for sx, sy, _ in stars:
         x, y = sx >> 6, sy >> 6
         for cover in covered:
@@ -130,10 +131,19 @@ def check_saturation(case, result):
                 problems.append(f'frame {index}: entry {entry:016x} has wrong low bits')
         if len(entries) != len(case['scene']['stars']) - 1:
             problems.append(f'frame {index}: {len(entries)} stars listed, {len(case["scene"]["stars"]) - 1} wanted')
-        near = entry_at(entries, *NEAR_STAR)
-        if index == 0 and (near is None or (near >> 4) & 0xFFF != NEAR_PEAK or near & 1):
-            problems.append(f'frame 0: the star at {NEAR_STAR} is not listed unflagged with peak {NEAR_PEAK}')
+        for (x, y), peak in zip(NEAR_STARS, NEAR_PEAKS):
+            near = entry_at(entries, x, y)
+            if index == 0 and (near is None or (near >> 4) & 0xFFF != peak or near & 1):
+                problems.append(f'frame 0: the star at ({x}, {y}) is not listed unflagged with peak {peak}')
     return problems
+
+
+def check_edges(case, result):
+    """The stars must leave the edge list as the body alone gives it."""
+    body = dict(frames=case['scene']['frames'], stars=[])
+    alone = arundo_model.run_case(body, case['entries'])
+    return [f'frame {index}: the stars change the edge list' for index, (frame, reference)
+            in enumerate(zip(result['frames'], alone['frames'])) if frame['edges'] != reference['edges']]
 
 
 def main():
@@ -148,7 +158,7 @@ def main():
     begin = time.time()
     case = saturation()
     result = arundo_model.run_case(case['scene'], case['entries'], revision['revision_b'])
-    problems = check_saturation(case, result)
+    problems = check_saturation(case, result) + check_edges(case, result)
     for index, frame in enumerate(result['frames']):
         flagged = sum(entry & 1 for entry in frame['stars']['entries'])
         print(f'{revision["name"]} frame {index}: {flagged} of {len(frame["stars"]["entries"])} entries flagged, '

@@ -26,7 +26,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  All resets last their minimum length, 64 ns for ``rst_core_n`` and four
  ``clk_core`` cycles for ``rst_link_n``. The reset runs start the design from
-@@ -175,6 +177,25 @@
+@@ -175,6 +177,28 @@
       - 95,000
       - Both resets together in mid-traffic, then with the link reset from 40 ns
         before to 40 ns after the core reset.
@@ -36,8 +36,9 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +       three lines below the last star centre the model lists, so that both
 +       star-list halves fill without a fit. The star fields of each packet are
 +       compared with the model's packet of that frame. The case holds a
-+       saturated star whose entry carries the flag and a saturated 2 x 2
-+       plateau that must not be listed, with a background threshold of 1,400.
++       saturated star whose entry carries the flag, a saturated 2 x 2
++       plateau that must not be listed and twelve stars just short of
++       saturation, with a background threshold of 1,400.
 +   * - ``saturation_fit``
 +     - 1,072,000
 +     - The same case in two full frames, both packets against the model.
@@ -46,13 +47,15 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +is clipped to 4095 and its corners lie near 1,250, below the background
 +threshold. Its entry carries the flag in both frames. A star of flux 28,000
 +on a pixel corner saturates four pixels, and the first of them has a
-+saturated diagonal neighbour, so the corner test drops it. A third star
-+peaks at 4094 in frame 0 and is listed without the flag. The noise of frame
-+1 takes it to 4095, and it is flagged there.
++saturated diagonal neighbour, so the corner test drops it. Twelve stars
++centred on pixels peak in frame 0 at 4095 less one power of two each (4094
++down to 2047), so that each peak bit is the only one clear in some entry,
++and none of them is flagged. The noise of frame 1 takes two of them to 4095,
++and they are flagged there.
  
  The reset runs offer a word on every port that a reset closes in the first
  cycle after the reset ends. A word offered while a port is closed simply
-@@ -219,6 +240,11 @@
+@@ -219,6 +243,11 @@
  a release. Every one of the twelve runs is run by continuous integration in
  the simulator (``bench-sim``, 33 seconds on the tests of commit 184ea03).
  

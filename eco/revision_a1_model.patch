@@ -1,7 +1,7 @@
 diff -ruN a/model/README.rst b/model/README.rst
 --- a/model/README.rst
 +++ b/model/README.rst
-@@ -29,6 +29,20 @@
+@@ -29,6 +29,22 @@
  compares the result words with ``NAME_expect.hex``. It fails when a unit model
  has changed since the files were written.
  
@@ -16,8 +16,10 @@ diff -ruN a/model/README.rst b/model/README.rst
 +``saturation`` from the first and ``revb_saturation`` from the second with
 +``--revision b``. Before it writes a case, the generator checks in the
 +model's result that the star of flux 16,400 is listed with the flag in both
-+frames, that no star is listed on the saturated plateau and that the other
-+low bits are clear.
++frames, that twelve stars peaking at 4095 less one power of two are listed
++without it in frame 0, that no star is listed on the saturated plateau, that
++the other low bits are clear and that the stars leave the edge list as the
++body alone gives it.
 +
  Revision B
  ----------

@@ -80,7 +80,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
     * - ``reset_both``
       - 95,000
       - Both resets together in mid-traffic, then with the link reset from 40 ns
-@@ -188,6 +208,8 @@
+@@ -189,6 +209,8 @@
     * - ``saturation_fit``
       - 1,072,000
       - The same case in two full frames, both packets against the model.
@@ -89,7 +89,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  In ``saturation`` a star of flux 16,400 is centred on a pixel, so its peak
  is clipped to 4095 and its corners lie near 1,250, below the background
-@@ -232,12 +254,22 @@
+@@ -235,12 +257,22 @@
     * - a SUN packet staged during a frame, light off the axes
       - ``sectors``, ``config``
       - ``workload``, second frame
