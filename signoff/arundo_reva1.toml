@@ -134,3 +134,9 @@ name = "saturation_flag_bit1"
 patch = "tests/cases/own/saturation_flag_bit1.patch"
 build = "make reva1-sources"
 fails = "bench:run/test=saturation,seed=15"
+
+[[fault]]
+name = "saturation_flag_without_msb"
+patch = "tests/cases/own/saturation_flag_without_msb.patch"
+build = "make reva1-sources"
+fails = "bench:run/test=saturation,seed=15"

@@ -165,3 +165,9 @@ name = "saturation_flag_bit1"
 patch = "tests/cases/own/saturation_flag_bit1.patch"
 build = "make revb-sources"
 fails = "bench:run/test=saturation,seed=15"
+
+[[fault]]
+name = "saturation_flag_without_msb"
+patch = "tests/cases/own/saturation_flag_without_msb.patch"
+build = "make revb-sources"
+fails = "bench:run/test=saturation,seed=15"
