@@ -232,8 +232,10 @@ below the last star and compares the star fields with the model's. The
 extra bench adds ``+test=saturation_fit +seed=16``, both full frames against
 the model. Revision B's benches take the same two runs on
 ``revb_saturation``. In sign-off's bench check the six main runs took 27.9
-seconds on revision A1 (``saturation`` 1.0 s of it) and 30.8 seconds on
-revision B (``saturation`` 1.6 s), on a machine shared with layout runs.
+and 36.6 seconds on revision A1 in two runs under different loads
+(``saturation`` 1.0 and 1.1 s of them) and 30.8 seconds on revision B
+(``saturation`` 1.6 s), on a machine shared with layout runs. The run adds
+little, but the 40 seconds are close under load.
 ``make reva1-bench-sim`` runs revision A's twelve runs and the two saturation
 runs on revision A1 in the simulator (37 seconds), and
 ``make reva1-bench-verilator`` the same in Verilator. Continuous integration
