@@ -259,7 +259,8 @@ signoff-revb: revb-gds revb-handoff-views
 		$(MAKE) -k revb-own-checks || status=1; exit $$status
 
 # The test command of continuous integration
-ci: bench bench-sim check-flow reva1-bench reva1-bench-sim revb-bench own-eco-checks-fail slack-table-fails own-topmetal2-fail
+ci: bench bench-sim check-flow reva1-bench reva1-bench-sim revb-bench own-eco-checks-fail slack-table-fails own-topmetal2-fail \
+	own-base-layers-fail own-spares-fail
 
 clean-flow:
 	rm -rf $(FLOW)

@@ -229,12 +229,13 @@ its RTL was written. Rows B1 to B7 give the result.
        of scan-inserted cells.
      - synthesis of revision B alone (cells and area against revision A)
 
-Revision A1
-===========
+Spare cells and revision A1
+===========================
 
 Revision A1's saturation flag (*Saturation flag* under *Star unit* in the
 specification) was checked against the committed cases before its bench
-runs were written. Row C1 gives the result.
+runs were written, and the spare cells against the layout flow. Rows C1 to
+C4 give the results.
 
 .. list-table::
    :header-rows: 1
@@ -264,3 +265,42 @@ runs were written. Row C1 gives the result.
        ``saturation_fit`` in their extra benches; faults
        ``saturation_flag_stuck``, ``saturation_flag_bit1`` and
        ``saturation_flag_without_msb``
+   * - C2
+     - The stitcher takes every scan flop after global placement, so a fixed
+       spare flop with its output open and its scan enable tied would join a
+       chain and every later bit of it would read a constant. If the stitcher
+       skipped spares instead, the layout check would fail on a scan flop in
+       no chain.
+     - medium
+     - A spare flop has its data input and reset tied high, its scan enable on
+       ``scan_en`` and its output on a net of its own, and the stitcher puts it
+       in a chain like any other flop. It hangs on its domain's clock port net
+       ahead of every clock gate. Repair keeps off it by the do-not-touch mark,
+       which the clock tree stage lifts while the tree is built.
+     - layout check ``scan chains`` and ``spares unchanged`` (``make
+       check-layout``, ``make own-spares`` on the final layout); scan shift
+       through every chain of both revisions (``make own-scan``) in release
+       runs R52 and R54
+   * - C3
+     - A group is 160 to 178 um2, and a lattice that keeps every cell within
+       100 um of wire needs about 260 groups, 3.2% of the scan-inserted area,
+       which takes revision B's final utilization from 64.6% to about 66.3%.
+       Fixed spares that no region counts take their area out of the fit
+       region's room for revision B.
+     - medium
+     - A 150 um lattice over the unit regions, 112 groups of 196 um2 (three
+       tie cells for the fanout limit), 1.62% of the scan-inserted area,
+       derived in *Sizes and margins*. The groups stand between the strap
+       bands and outside the pocket at the spine's east corner, and the fit
+       engine's cap grows with the spares in its region.
+     - revision B's global route with no congested place before detailed
+       routing; the layout check's ``spare count`` and ``spare lattice``,
+       which fail on ``tests/cases/flow/bad_spares.def``
+   * - C4
+     - A clocked scan flop takes about 3.5 uW at 120 MHz, so 115 spare flops
+       add about 0.4 mW of clock power, not only leakage.
+     - low
+     - The plan and *Sizes and margins* say so, and sign-off's power run on
+       the final netlist includes the spare flops on their clock leaves.
+     - sign-off's power of release 1.2 against release 1.1 (runs R52 and R54
+       against R40 and R41, in the record of release 1.2)

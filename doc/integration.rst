@@ -169,37 +169,131 @@ they are slightly tighter than the block itself.
 Revisions
 =========
 
-Two revisions of the block share the outline, the pins and the grid.
-Revision A is signed off. Revision B adds robust weighting to the fit
-engine, about 8% more logic, and is laid out as an ECO on revision A's
-final database. Its netlist is placed in revision A's die and core, with
-the same rows, macros, pin shapes and power grid, and only the cells, the
-clock trees and the routes are new. Either revision therefore fits the same
-place in the chip's floorplan.
+Three revisions of the block share the outline, the pins and the grid, so
+any of them fits the same place in the chip's floorplan.
 
 .. list-table::
    :header-rows: 1
 
    * - revision
+     - what differs
      - RTL
      - views
      - committed abstract and timing models
    * - A
+     - the signed-off design, with 112 spare groups in its base layers
      - ``rtl/``
      - ``build/handoff``
      - ``views/``
+   * - A1
+     - bit 0 of a star-list entry flags a saturated peak; revision A's base
+       layers, changed in metal and vias alone
+     - ``rtl/`` with revision A1's patches in ``eco/``
+     - ``build/reva1/handoff``
+     - ``views/reva1/``
    * - B
-     - ``rtl/`` with the patches in ``eco/``
+     - robust weighting in the fit engine (about 8% more logic) and revision
+       A1's flag, placed and routed anew in revision A's floorplan with its own
+       spares
+     - ``rtl/`` with every patch in ``eco/``
      - ``build/revb/handoff``
      - ``views/revb/``
 
-The views have the same file names in both folders, and the timing
-libraries are named ``arundo_slow``, ``arundo_typ`` and ``arundo_fast`` in
-both, so the chip reads one revision at a time. The header line of each
-file names its revision. Two of the project's own checks hold revision B to
-revision A: the special wires and vias of its supply nets equal revision
-A's, and its abstract has the same pins (names, directions, layers and
-shapes) and the same outline.
+Revision B's netlist is placed in revision A's die and core, with the same
+rows, macros, pin shapes and power grid, and only the cells, the clock trees
+and the routes are new. Revision A1 keeps every cell of revision A in its
+place, its fill cells and the base-layer fill of its GDS, so a wafer lot
+started with revision A's base layers can take revision A1's metal masks.
+
+The views have the same file names in every folder, and the timing
+libraries are named ``arundo_slow``, ``arundo_typ`` and ``arundo_fast``, so
+the chip reads one revision at a time. The header line of each file names
+its revision. The project's own checks hold revisions A1 and B to revision
+A: the special wires and vias of the supply nets equal revision A's, and the
+abstract has the same pins (names, directions, layers and shapes) and the
+same outline. Revision A1's GDS also has every layer below Metal1, Cont
+included, equal to revision A's shape for shape.
+
+Spare cells
+-----------
+
+Revisions A and B carry 112 groups of spare cells on a 150 um lattice over
+the unit regions, fixed before placement and kept out of every repair. A
+group is two rows of 26.4 um, and its cells are named
+``spare_N_ROLE``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - role
+     - cell
+   * - ``flop``
+     - ``sg13g2_sdfrbpq_1``, on its domain's clock ahead of the clock gates,
+       with its scan input and enable on a chain
+   * - ``inverter1``, ``inverter2``, ``buffer``
+     - ``sg13g2_inv_1``, ``sg13g2_inv_1``, ``sg13g2_buf_1``
+   * - ``delay``
+     - ``sg13g2_dlygate4sd3_1``
+   * - ``nand``, ``nor``, ``aoi``, ``oai``
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_a21oi_1``,
+       ``sg13g2_o21ai_1``
+   * - ``mux``, ``xor``
+     - ``sg13g2_mux2_1``, ``sg13g2_xor2_1``
+   * - ``tie1`` to ``tie3``
+     - ``sg13g2_tiehi``, each tying at most eight of the group's inputs
+       (nets ``spare_N_high0`` to ``spare_N_high2``)
+   * - ``diode1``, ``diode2``
+     - ``sg13g2_antennanp``
+
+.. list-table:: Spare groups by region
+   :header-rows: 1
+
+   * - region
+     - groups
+   * - fit engine
+     - 36
+   * - north band (edge unit and gradient rows)
+     - 28
+   * - edge banks (``bank0`` to ``bank3``)
+     - 6, 5, 6 and 5
+   * - link strip
+     - 16
+   * - south band (pixel side and star unit)
+     - 10
+
+The flops of groups in the link strip run on ``clk_link`` where most of the
+flops around them do (3 in revision A), and the others on ``clk_core``. The
+placement writes every group, region and spare cell to
+``build/flow/spare_cells.txt``.
+
+Metal-only changes
+------------------
+
+A fix of revision A is made on its final database with spare cells, wires
+and vias alone. Revision A1's stage (``flow/metal_eco.tcl``, run by
+``make reva1-eco``) is the example:
+
+#. Read revision A's final database and constraints.
+#. Find the nets to change by query. For revision A1 these are the outputs of
+   the entry register's peak bits ``u_star_unit.sl_write_data[15:4]`` and
+   the star list's pin ``A_DIN[0]``.
+#. Choose the spare groups nearest the logic, lift the spares' do-not-touch
+   mark while each pin moves from its tie net to its new net, and set it
+   again. Revision A1 makes each quarter of the AND from a NAND, an OAI with
+   both OR inputs joined and a NOR in each of three groups, joins the three
+   with two muxes (a mux whose select is also its 0 input is an AND), and
+   takes the flag across the die to the star list through the buffers of 16
+   more groups.
+#. Remove the wires of every net whose pins changed, route them
+   incrementally, and run the detailed router, which keeps the other wires.
+#. Extract, write the final database, and stream the GDS, whose metal fill is
+   drawn again around the new routes while its base-layer fill comes out the
+   same.
+
+Sign-off's ``frozen`` check then holds the base layers, ports, pins, pin
+order and outline to revision A's final layout, its ``equiv`` check proves
+the netlist equal to the patched RTL's synthesis, and ``make
+reva1-own-checks`` compares the GDS below Metal1.
 
 Scan chains
 ===========
@@ -210,11 +304,11 @@ revision A it reads:
 ::
 
     # chain  clock  flops  scan_in  scan_out
-    0      clk_core   1956  scan_in[0]   scan_out[0]
-    1      clk_core   1956  scan_in[1]   scan_out[1]
+    0      clk_core   1972  scan_in[0]   scan_out[0]
+    1      clk_core   1971  scan_in[1]   scan_out[1]
     ...
-    6      clk_core   1955  scan_in[6]   scan_out[6]
-    7      clk_link    622  scan_in[7]   scan_out[7]
+    6      clk_core   1971  scan_in[6]   scan_out[6]
+    7      clk_link    625  scan_in[7]   scan_out[7]
 
 The columns are the chain's number, its clock port, its length in flops and
 its two ports. Chains 0 to 6 hold the ``clk_core`` flops and chain 7 the
@@ -223,8 +317,11 @@ rising edge of its clock with ``scan_mode`` and ``scan_en`` high and both
 resets high, and the first bit shifted in at ``scan_in`` appears at
 ``scan_out`` after as many edges as the chain has flops. The file is written
 from the layout's stitching record, with each flop's clock traced in the
-final database back to its port. Revision B's chains are stitched from its
-own netlist, so their lengths are given in its own file.
+final database back to its port. Since release 1.2 the chains also shift
+through the spare flops (109 on ``clk_core`` and 3 on ``clk_link`` in revision
+A), which every chain length above includes. Revision A1 keeps revision A's
+chains. Revision B's chains are stitched from its own netlist, so their
+lengths are given in its own file.
 
 Scan protocol
 -------------

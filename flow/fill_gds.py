@@ -29,6 +29,7 @@ METAL4 = 50
 METAL5 = 67
 TOPMETAL1 = 126
 TOPMETAL2 = 134
+FRONT_END_LAYERS = {ACTIV, GATPOLY, CONT, NSD, PSD, TRANS, SALBLOCK, NWELL, NBULAY, PWELL}
 
 
 class Plan:
@@ -208,11 +209,23 @@ def main():
             sys.exit(f"fill_gds: {args.gds_in} already has fill on layer {layer}")
 
     # Outlines of the cells and macros
+    # Via cells carry metal and cuts alone and stay out of the front-end keep-outs, so that a change in
+    # the routes leaves the Activ and GatPoly fill as it was.
+    front_end = [index for index in LAYOUT.layer_indexes() if LAYOUT.get_info(index).layer in FRONT_END_LAYERS]
+    carries = set()
+    for cell_index in LAYOUT.each_cell_bottom_up():
+        cell = LAYOUT.cell(cell_index)
+        if any(not cell.shapes(index).is_empty() for index in front_end) \
+                or any(child in carries for child in cell.each_child_cell()):
+            carries.add(cell_index)
     macro_indexes = {LAYOUT.cell(name).cell_index() for name in MACROS}
     MACRO_BOXES = db.Region()
     CELL_BOXES = db.Region()
     for instance in TOP.each_inst():
-        (MACRO_BOXES if instance.cell_index in macro_indexes else CELL_BOXES).insert(instance.bbox())
+        if instance.cell_index in macro_indexes:
+            MACRO_BOXES.insert(instance.bbox())
+        elif instance.cell_index in carries:
+            CELL_BOXES.insert(instance.bbox())
     MACRO_BOXES.merged_semantics = False
     CELL_BOXES.merged_semantics = False
 

@@ -140,3 +140,33 @@ name = "saturation_flag_without_msb"
 patch = "tests/cases/own/saturation_flag_without_msb.patch"
 build = "make reva1-sources"
 fails = "bench:run/test=saturation,seed=15"
+
+[files]
+synth = "$flow/synth/arundo.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
+
+# Revision A1 is made on revision A's final layout in metal and vias alone.
+[frozen]
+start = "build/backend/final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+reason = "revision A1 is a metal-only change of revision A: the cells, their places and the base-layer fill stay as released, and the block keeps revision A's place in the chip"
+
+# The kit's density rules run on the filled GDS.
+[decks]
+density = true
+
+# Hand-off views committed for the chip
+[[rebuilt]]
+committed = "views/reva1/arundo.lef"
+built = "$handoff/arundo.lef"
+
+[[rebuilt]]
+committed = "views/reva1/arundo_*.lib"
+built = "$handoff/arundo_*.lib"
+
+# Utilization, recorded
+# Revision A1 keeps revision A's cells, so this figure equals revision A's.
+[[goal]]
+figure = "final_utilization_pct"
+value = "100 * cell_area_um2 / (core_area_um2 - macro_area_um2)"
