@@ -24,6 +24,10 @@ built = "$handoff/arundo.lef"
 committed = "views/arundo_*.lib"
 built = "$handoff/arundo_*.lib"
 
+# Spare cells
+# The spares' inputs are tied through their groups' tie cells and their outputs drive no net, so the
+# structure check finds no constant output to list, and an [[allow]] entry that matches no finding fails.
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 

@@ -40,6 +40,10 @@ built = "$handoff/arundo_*.lib"
 figure = "final_utilization_pct"
 value = "100 * cell_area_um2 / (core_area_um2 - macro_area_um2)"
 
+# Spare cells
+# The spares' inputs are tied through their groups' tie cells and their outputs drive no net, so the
+# structure check finds no constant output to list, and an [[allow]] entry that matches no finding fails.
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
