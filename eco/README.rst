@@ -239,7 +239,10 @@ little, but the 40 seconds are close under load.
 ``make reva1-bench-sim`` runs revision A's twelve runs and the two saturation
 runs on revision A1 in the simulator (37 seconds), and
 ``make reva1-bench-verilator`` the same in Verilator. Continuous integration
-runs ``reva1-bench`` and ``reva1-bench-sim``.
+runs ``reva1-bench`` and ``reva1-bench-sim``. Sign-off's mutant and
+coverage checks on revision A1 passed, and its main bench alone caught 27 of
+30 mutants and 17 of 20 in control logic and reached 96.6% of lines and
+94.3% of branches.
 
 The faults ``saturation_flag_stuck``, ``saturation_flag_bit1`` and
 ``saturation_flag_without_msb`` of both sign-off configurations change
