@@ -37,3 +37,15 @@ R36,R28's netlist with corner parasitics and slew limits; no multipliers' region
 R37,revision B's netlist on R36's settings and database,GDS,1.025,0.000,0.087 (fast),0.0960,0,1681132,r34_release_1_1.rst
 R38,R36 from a clean checkout: revision A's release 1.1 run (make signoff-reva); SIGNOFF FAIL on drc TM2.c and the scan fault's plant,GDS,1.101,0.000,0.095 (fast),0.0968,0,1568854,r34_release_1_1.rst
 R39,R37 from a clean checkout: revision B's release 1.1 run (make signoff-revb); SIGNOFF FAIL on drc TM2.c (open) and one stale record figure,GDS,1.025,0.000,0.087 (fast),0.0960,0,1681132,r34_release_1_1.rst
+R40,R36 from a clean checkout of 184fd00: revision A's release 1.1 run again; SIGNOFF FAIL on drc TM2.c alone (open),GDS,1.101,0.000,0.095 (fast),0.0968,0,1568854,r42_release_1_2.rst
+R41,R37 from a clean checkout of 184fd00: revision B's release 1.1 run again; SIGNOFF FAIL on drc TM2.c alone (open),GDS,1.025,0.000,0.087 (fast),0.0960,0,1681132,r42_release_1_2.rst
+R42,revision A with 115 spare groups of one row across the straps (fit cap 58%),global route (1 congested place),0.328,0.000,0.048 (fast),,not routed,1587945,r42_release_1_2.rst
+R43,R42 with the fit cap grown by the spares (59%),global route (1 congested place),-0.001,-0.002,-0.002 (fast),,not routed,1591975,r42_release_1_2.rst
+R44,two-row groups between 8 um strap bands,global route (2 congested places),0.489,0.000,0.080 (fast),,not routed,1582676,r42_release_1_2.rst
+R45,12 um strap bands in the whole fit region,GDS,1.113,0.000,0.101 (fast),,0,1587783,r42_release_1_2.rst
+R46,revision B on R45's settings,global placement stopped (fit region 102.3% full),,,,,not routed,,r42_release_1_2.rst
+R47,12 um strap bands in the fit engine's south box alone,global route (1 congested place),0.563,0.000,-0.018 (fast),,not routed,1575148,r42_release_1_2.rst
+R48,revision B on R47's settings,global route (1 congested place),-0.243,-1.091,0.065 (fast),,not routed,1688648,r42_release_1_2.rst
+R49,112 groups in the unit regions alone,GDS,0.673,0.000,0.098 (fast),,0,1589278,r42_release_1_2.rst
+R50,revision B with revision A1's patch on R49's settings and database,GDS,0.892,0.000,0.096 (fast),,0,1687889,r42_release_1_2.rst
+R51,revision A1 in metal on R49's database (3 groups for the AND and 16 repeaters),GDS,0.670,0.000,0.098 (fast),,0,1589278,r42_release_1_2.rst

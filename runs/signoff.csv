@@ -2,19 +2,19 @@ name,figure,value
 arundo,bench_cycles,1.09507e+06
 arundo,bench_fit_cycles,43674
 arundo,bench_pixel_rate,2
-arundo,cell_area_um2,1.56885e+06
+arundo,cell_area_um2,1.58928e+06
 arundo,core_area_um2,3.62293e+06
 arundo,die_area_um2,3.70834e+06
-arundo,excepted_endpoints,28314
+arundo,excepted_endpoints,28323
 arundo,exceptions,12
-arundo,hold_slack_ns,0.091264
+arundo,hold_slack_ns,0.099862
 arundo,max_delays_ns,48.333
 arundo,period_ns,8.333
-arundo,power_mw,54.6234
-arundo,setup_slack_ns,1.01747
+arundo,power_mw,55.4325
+arundo,setup_slack_ns,0.687106
 arundo,synth_cells,60445
-arundo,timed_endpoints,119935
-arundo,wire_length_um,6.66714e+06
+arundo,timed_endpoints,120383
+arundo,wire_length_um,6.50113e+06
 arundo_revb,bench_cycles,1.09707e+06
 arundo_revb,bench_fit_cycles,43866
 arundo_revb,bench_pixel_rate,2

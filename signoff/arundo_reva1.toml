@@ -9,6 +9,10 @@ flow = "build/reva1/flow"
 layout = "build/reva1/backend"
 handoff = "build/reva1/handoff"
 
+# Spare cells
+# The unused spares' inputs are tied and their outputs drive no net, so the structure check finds no
+# constant output to list, and an [[allow]] entry that matches no finding fails.
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 

@@ -69,9 +69,23 @@ puts "parasitics: $parasitics"
 sta::redirect_string_begin
 report_parasitic_annotation
 set annotation [sta::redirect_string_end]
+# The spares' outputs drive no net, so they have no parasitics to annotate.
+set open_outputs 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_* [$inst getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} {
+            incr open_outputs
+        }
+    }
+}
 if {[regexp {Found (\d+) unannotated drivers} $annotation -> bare]
         && [regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-    rule "parasitics" [expr {$bare == 0 && $partial == 0}] "$bare drivers without parasitics, $partial with some"
+    set bare [expr {$bare - $open_outputs}]
+    rule "parasitics" [expr {$bare == 0 && $partial == 0}] \
+        "$bare drivers without parasitics, $partial with some, $open_outputs open spare outputs aside"
 } else {
     rule "parasitics" 0 "the annotation report could not be read"
 }
