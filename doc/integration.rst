@@ -42,7 +42,7 @@ clock pins on the routed layout, one corner a session, by
 of that corner. Skew is the latest arrival less the earliest. The SRAMs'
 clock pins are given apart, since they are clocked early on purpose.
 
-.. list-table:: Insertion delay and skew, ns, revision A (layout R36)
+.. list-table:: Insertion delay and skew, ns, revision A (layout R49)
    :header-rows: 1
 
    * - corner
@@ -54,70 +54,72 @@ clock pins are given apart, since they are clocked early on purpose.
      - ``clk_link`` mean
      - skew
    * - slow
-     - 2.348
-     - 2.224
-     - 2.528
-     - 0.304
-     - 1.542
-     - 0.774
-     - 0.076
+     - 2.605
+     - 2.496
+     - 2.763
+     - 0.268
+     - 1.817
+     - 0.734
+     - 0.087
    * - typical
-     - 1.504
-     - 1.435
-     - 1.599
-     - 0.164
-     - 1.000
-     - 0.492
-     - 0.056
+     - 1.643
+     - 1.564
+     - 1.749
+     - 0.185
+     - 1.147
+     - 0.468
+     - 0.063
    * - fast
+     - 1.098
+     - 1.041
+     - 1.184
+     - 0.143
+     - 0.773
+     - 0.316
+     - 0.046
+
+.. list-table:: Insertion delay and skew, ns, revision B (layout R50)
+   :header-rows: 1
+
+   * - corner
+     - ``clk_core`` mean
+     - earliest
+     - latest
+     - skew
+     - SRAMs mean
+     - ``clk_link`` mean
+     - skew
+   * - slow
+     - 2.195
+     - 2.062
+     - 2.351
+     - 0.288
+     - 1.430
+     - 0.892
+     - 0.140
+   * - typical
+     - 1.410
+     - 1.323
+     - 1.497
+     - 0.175
+     - 0.917
+     - 0.563
+     - 0.082
+   * - fast
+     - 0.962
+     - 0.905
      - 1.020
-     - 0.961
-     - 1.091
-     - 0.130
-     - 0.689
-     - 0.330
-     - 0.042
-
-.. list-table:: Insertion delay and skew, ns, revision B (layout R37)
-   :header-rows: 1
-
-   * - corner
-     - ``clk_core`` mean
-     - earliest
-     - latest
-     - skew
-     - SRAMs mean
-     - ``clk_link`` mean
-     - skew
-   * - slow
-     - 2.480
-     - 2.343
-     - 2.715
-     - 0.372
-     - 1.667
-     - 0.727
-     - 0.079
-   * - typical
-     - 1.576
-     - 1.503
-     - 1.723
-     - 0.220
-     - 1.060
-     - 0.466
+     - 0.115
+     - 0.628
+     - 0.379
      - 0.051
-   * - fast
-     - 1.060
-     - 0.995
-     - 1.153
-     - 0.158
-     - 0.713
-     - 0.318
-     - 0.042
 
-``clk_core`` reaches 13,691 register clock pins in revision A and 14,534 in
-revision B, and ``clk_link`` 622 in both. Revision B's ``clk_core`` tree is
-0.13 ns slower at the slow corner, so a chip that takes either revision
-should balance to the revision that it places.
+``clk_core`` reaches 13,800 register clock pins in revision A, 109 of them
+spare flops, and 14,642 in revision B, and ``clk_link`` 625 in both.
+Revision A1 keeps revision A's trees, and its figures differ from revision
+A's by 2 ps at most (``make REVISION=a1 clock-report``). Revision B's
+``clk_core`` tree is 0.41 ns faster at the slow corner, so a chip that takes
+either revision should balance to the revision that it places.
 
 Constraints
 ===========
@@ -345,14 +347,18 @@ corner a session, on the flow's parasitics of each corner.
      - test enable pins
      - setup slack, slow
      - hold slack, fast
-   * - A (layout R36)
-     - 14,523
-     - +16.2 ns
-     - +0.510 ns
-   * - B (layout R37)
-     - 15,385
-     - +20.2 ns
-     - +0.354 ns
+   * - A (layout R49)
+     - 14,635
+     - +21.6 ns
+     - +0.572 ns
+   * - A1 (layout R51)
+     - 14,635
+     - +21.6 ns
+     - +0.573 ns
+   * - B (layout R50)
+     - 15,496
+     - +19.6 ns
+     - +0.573 ns
 
 ``scan_in`` and ``scan_out`` have the
 same quarter-period budgets, and the chip should give ``scan_en`` no longer a
@@ -367,7 +373,10 @@ on the kit's fill datatype (22) in the block's top cell. ``make gds`` first
 merges the layout into ``unfilled.gds``, and ``flow/fill_gds.py`` then adds
 the fill to ``final.gds`` in about two minutes. No fill is drawn over the
 SRAMs, and Activ and GatPoly fill also stay out of every cell outline, so
-they lie only in the macros' halos and the margin of the die. TopMetal2 is
+they lie only in the macros' halos and the margin of the die. The via cells
+of the routes are not taken as cell outlines, so a change in metal leaves the
+Activ and GatPoly fill as it was, and revision A1's base-layer fill equals
+revision A's. TopMetal2 is
 left free for the chip, as it is in the block.
 
 The fill is the free room of each layer cut into squares, kept from every
@@ -405,7 +414,8 @@ kit's own filler patterns are sparser (3.5 um metal squares 1.5 um apart)
 and left Metal2, Metal3 and Metal5 under their 35% minimum, because the
 SRAMs take 28% of the die and the room between the wires is narrow.
 
-The density over the die, before and after fill, on layouts R36 and R37:
+The density over the die, before and after fill, on layouts R49 (revision A),
+R51 (revision A1) and R50 (revision B):
 
 .. list-table::
    :header-rows: 1
@@ -413,48 +423,58 @@ The density over the die, before and after fill, on layouts R36 and R37:
    * - layer
      - rule, min to max
      - revision A
+     - revision A1
      - revision B
    * - Activ
      - 35 to 55%
-     - 34.6 to 37.6%
-     - 35.0 to 38.1%
+     - 34.7 to 38.3%
+     - 34.7 to 38.3%
+     - 35.1 to 38.7%
    * - GatPoly
      - at least 15%
-     - 20.3 to 20.4%
+     - 20.2 to 20.2%
+     - 20.2 to 20.2%
      - 19.7 to 19.8%
    * - Metal1
      - 35 to 60%
-     - 31.1 to 46.8%
-     - 32.0 to 46.2%
+     - 31.2 to 46.6%
+     - 31.2 to 46.6%
+     - 32.0 to 46.1%
    * - Metal2
      - 35 to 60%
-     - 17.1 to 42.8%
-     - 17.2 to 42.4%
+     - 16.9 to 43.4%
+     - 16.9 to 43.4%
+     - 17.0 to 42.9%
    * - Metal3
      - 35 to 60%
-     - 23.4 to 39.3%
-     - 23.5 to 39.0%
+     - 23.4 to 39.6%
+     - 23.4 to 39.6%
+     - 23.5 to 39.2%
    * - Metal4
      - 35 to 60%
-     - 21.2 to 49.0%
-     - 21.1 to 48.6%
+     - 20.7 to 49.6%
+     - 20.7 to 49.6%
+     - 20.8 to 49.4%
    * - Metal5
      - 35 to 60%
-     - 13.6 to 40.7%
-     - 13.6 to 40.3%
+     - 13.4 to 41.4%
+     - 13.4 to 41.4%
+     - 13.7 to 40.9%
    * - TopMetal1
      - 25 to 70%
+     - 7.8 to 38.2%
      - 7.8 to 38.2%
      - 7.8 to 38.2%
    * - TopMetal2
      - 25 to 70%
      - 0%
      - 0%
+     - 0%
 
 Sign-off's DRC runs the kit's density rules on both revisions
 (``[decks] density = true``), which hold the global figures above and
 Activ between 25% and 65% and Metal1 to Metal5 between 25% and 75% in every window of
-800 x 800 um. Revision A's release run R38 passed every rule of the kit's decks but
+800 x 800 um. Revision A's release runs R38 and R40 passed every rule of the kit's decks but
 TM2.c. On the earlier layouts that the fill was first drawn on, the thinnest
 window was Metal5 at 25.3% on revision A (25% minimum, window 800 to 1600 um
 by 0 to 800 um, over two of the large SRAMs), so a change of the routes

@@ -115,3 +115,79 @@ front-end keep-outs, and revision A1's GDS equals revision A's on all 12
 layers below Metal1: 181,785 placed cells, 154 cell layouts and 8,740 fill
 shapes (``make REVISION=a1 own-base-layers``). Sign-off's frozen check
 passed 5 of 5 and its equiv check 6 of 6 on R51 before the release run.
+
+Release 1.1 against release 1.2
+-------------------------------
+
+Sign-off's figures of release 1.1 (R40, R41) and of the record runs on R49,
+R51 and R50, with the global routes' congested places from the flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - A, 1.1
+     - A, 1.2
+     - A1
+     - B, 1.1
+     - B, 1.2
+   * - setup slack, ns
+     - +1.018 (shift reset recovery)
+     - +0.687 (functional)
+     - +0.683
+     - +0.635 (shift reset recovery)
+     - +0.970 (functional)
+   * - hold slack, ns
+     - +0.091
+     - +0.100
+     - +0.100
+     - +0.096
+     - +0.092
+   * - final utilization
+     - 60.3%
+     - 61.1%
+     - 61.1%
+     - 64.6%
+     - 64.9%
+   * - cells, routed
+     - 81,692
+     - 84,258
+     - 84,258
+     - 89,325
+     - 88,365
+   * - power, mW
+     - 54.62
+     - 55.43
+     - 55.44
+     - 55.12
+     - 56.83
+   * - clock power, mW
+     - 8.90
+     - 9.22
+     - 9.22
+     - 9.20
+     - 10.30
+   * - congested places, global route
+     - 0
+     - 0
+     - (not routed again)
+     - 0
+     - 0
+
+The spare flops add 0.32 mW of clock power to revision A, near the 0.39 mW
+that 112 flops at 3.5 uW give. Revision B's tree changed more (its
+``clk_core`` insertion at the slow corner fell from 2.48 to 2.20 ns), so its
+1.10 mW cannot be put on the spares alone. Revision A's setup slack fell by
+0.33 ns and revision B's rose by 0.34 ns. Both are within the spread that a
+change of placement gives on this block, and both revisions' worst paths are
+now in functional mode.
+
+Not done or not checked
+-----------------------
+
+* The structure check finds nothing to list for the spares, so they have no
+  ``[[allow]]`` entry (one that matches no finding fails).
+* Revision B's mutants and coverage were not run on its new bench before
+  the release run.
+* The fill's coupling is not extracted, and the Metal5 window margin was
+  measured on release 1.0's layouts only.
