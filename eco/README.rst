@@ -154,7 +154,9 @@ peak bits of the star unit's entry register and drive data bit 0 of the star
 list ``u_sl``. The register's bit 0 stays in place, so every register of
 revision A is kept and equivalence holds register by register. The RTL
 patch is written the same way, with ``sl_write_data`` unchanged and only the
-macro's data input bit 0 taken from the new AND.
+macro's data input bit 0 taken from the new AND. The layout is changed by
+``flow/metal_eco.tcl`` on revision A's final database (*Arundo-RNP
+integration notes*, *Metal-only changes*).
 
 .. list-table::
    :header-rows: 1

@@ -70,14 +70,20 @@ spine there do not meet pins.
 
 Each unit is held to its region in global placement, and each region has a
 density cap of 70% (the fit engine 58%, which leaves room for revision B's
-weighting beside its accumulators). The pocket below the upper spine row's
+weighting beside its accumulators, raised with the spare cells and revision
+B's fit cells in the region, to 59% and 72%). The pocket below the upper spine row's
 east end, east of the lower row, belongs to no region. Cells placed there
 reached the north band only round the spine's corner, and the global route
 ended one track over capacity at that corner in both revisions. Each rail's
 via stack to a TopMetal1 strap also takes Metal3 and Metal5 tracks, so inside
-the fit engine's region an 8 um band under every strap is held to 30%
-density. Without those bands the global route ended one or two tracks over
-capacity under the straps at 1229.6, 1279.6, 1329.6 and 1379.6 um.
+the fit engine's region a band under every strap is held to 30% density.
+Without those bands the global route ended one or two tracks over capacity
+under the straps at 1229.6, 1279.6, 1329.6 and 1379.6 um. The bands are 8 um
+wide in the east column and 12 um in the south box, where nets run east and
+west past every strap, and where the spare cells left the 8 um bands one
+track over capacity under the straps at 1281.6 and 1431.6 um. The spare
+groups stand between the bands, and none in the pocket (*Sizes and margins*,
+*Spare cells*).
 
 Pins
 ----
