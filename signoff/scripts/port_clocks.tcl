@@ -69,14 +69,17 @@ puts "parasitics: $parasitics"
 sta::redirect_string_begin
 report_parasitic_annotation
 set annotation [sta::redirect_string_end]
-# The spares' outputs drive no net, so they have no parasitics to annotate.
+# Outputs that drive no load have no parasitics to annotate: the spares' open outputs, and in a metal-only
+# change a buffer whose net lost its last load.
 set open_outputs 0
 foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match spare_* [$inst getName]]} {
-        continue
-    }
     foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" ? [string match spare_* [$inst getName]] \
+                : [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
             incr open_outputs
         }
     }
@@ -85,7 +88,7 @@ if {[regexp {Found (\d+) unannotated drivers} $annotation -> bare]
         && [regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     set bare [expr {$bare - $open_outputs}]
     rule "parasitics" [expr {$bare == 0 && $partial == 0}] \
-        "$bare drivers without parasitics, $partial with some, $open_outputs open spare outputs aside"
+        "$bare drivers without parasitics, $partial with some, $open_outputs outputs without a load aside"
 } else {
     rule "parasitics" 0 "the annotation report could not be read"
 }
