@@ -182,12 +182,46 @@ that 112 flops at 3.5 uW give. Revision B's tree changed more (its
 change of placement gives on this block, and both revisions' worst paths are
 now in functional mode.
 
+Release runs
+------------
+
+``make signoff`` on a clean checkout of commit ``a894763`` rebuilt revision
+A bit for bit as R49 (R52), then revision A1 from it (R53) and revision B
+(R54). Every check of sign-off passed but drc, whose one failing item on
+each level was TM2.c:
+
+::
+
+    SIGNOFF FAIL arundo (not signed off): 31 passed; failed: drc; not applicable: frozen, levels
+    SIGNOFF FAIL arundo_reva1 (not signed off): 32 passed; failed: drc; not applicable: levels
+    SIGNOFF FAIL arundo_revb (not signed off): 32 passed; failed: drc; not applicable: levels
+
+On revision A1, frozen passed 5 of 5, equiv 6 of 6, faults 3 of 3 and
+record 19 of 19. Its TM2.c item had no open row, because ``signoff/pending``
+named only the other two levels, and its port clock check failed with one
+driver without parasitics: the repair buffer whose net lost its only load,
+the star list's bit 0, which has no route to extract. The check now sets
+aside every output without a load, as it set aside the spares' open
+outputs, and revision A1 has its row. Revision B's bench reached 96.8% of
+lines and 94.8% of branches and caught 27 of 30 mutants and 17 of 20 in
+control logic. The project's own checks passed after R52 and R54.
+
+Revision A1's release run was repeated on commit ``d2acb5d`` in the same
+checkout, where nothing was built again (R55). It ended with TM2.c alone,
+now listed as open, and every own check passed, the base layers and the grid
+as revision A's included:
+
+::
+
+    FAIL  drc          3 of 4 items passed, 1417 s
+            fail rule/TM2.c: ... [open: tool: as for arundo, revision A1 keeps revision A's layers ...]
+    SIGNOFF FAIL arundo_reva1 (not signed off): 32 passed; failed: drc; not applicable: levels
+    base layers as revision A's: PASS
+
 Not done or not checked
 -----------------------
 
 * The structure check finds nothing to list for the spares, so they have no
   ``[[allow]]`` entry (one that matches no finding fails).
-* Revision B's mutants and coverage were not run on its new bench before
-  the release run.
 * The fill's coupling is not extracted, and the Metal5 window margin was
   measured on release 1.0's layouts only.

@@ -49,3 +49,7 @@ R48,revision B on R47's settings,global route (1 congested place),-0.243,-1.091,
 R49,112 groups in the unit regions alone,GDS,0.673,0.000,0.098 (fast),,0,1589278,r42_release_1_2.rst
 R50,revision B with revision A1's patch on R49's settings and database,GDS,0.892,0.000,0.096 (fast),,0,1687889,r42_release_1_2.rst
 R51,revision A1 in metal on R49's database (3 groups for the AND and 16 repeaters),GDS,0.670,0.000,0.098 (fast),,0,1589278,r42_release_1_2.rst
+R52,R49 from a clean checkout of a894763: revision A's release 1.2 run; SIGNOFF FAIL on drc TM2.c alone (open),GDS,0.673,0.000,0.098 (fast),,0,1589278,r42_release_1_2.rst
+R53,R51 from the same checkout: revision A1's release run; SIGNOFF FAIL on drc TM2.c (no open row for its level) and one own check,GDS,0.670,0.000,0.098 (fast),,0,1589278,r42_release_1_2.rst
+R54,R50 from the same checkout: revision B's release 1.2 run; SIGNOFF FAIL on drc TM2.c alone (open),GDS,0.892,0.000,0.096 (fast),,0,1687889,r42_release_1_2.rst
+R55,R53 repeated on d2acb5d in the same checkout after the mend,GDS,0.670,0.000,0.098 (fast),,0,1589278,r42_release_1_2.rst
