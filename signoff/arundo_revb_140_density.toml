@@ -1,0 +1,6 @@
+# Revision B at 140 MHz's filled GDS under the kit's density rules, beside the block's sign-off
+include = "signoff/body/arundo_revb_140.toml"
+name = "arundo_revb_140_density"
+
+[decks]
+density = true
