@@ -314,6 +314,14 @@ bench:
 SIGNOFF_JOBS := 10
 SIGNOFF_FLAGS := --release
 
+# Density runs
+# A level's density configuration is its release configuration's body with the kit's density deck. It runs
+# without --release, so that TM2.c, the chip's rule, stands open (SIGNOFF OPEN, exit 0), and any other
+# broken rule fails it.
+# $(1): the level's release configuration
+DENSITY_FLAGS :=
+density_run = signoff run $(1:.toml=_density.toml) $(DENSITY_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/$(notdir $(1:.toml=_density))
+
 # Each revision is judged even when one before it fails, and any failure fails the target.
 .PHONY: signoff signoff-reva signoff-reva1 signoff-revb signoff-revb140
 signoff:
@@ -328,19 +336,47 @@ release-hashes:
 
 signoff-reva: gds handoff-views
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/arundo || status=1; \
+		$(call density_run,$(SIGNOFF_CONFIG)) || status=1; \
 		$(MAKE) -k own-checks || status=1; exit $$status
 
 signoff-reva1: reva1-synth reva1-gds reva1-handoff-views
 	status=0; signoff run $(REVA1_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/arundo_reva1 || status=1; \
+		$(call density_run,$(REVA1_SIGNOFF_CONFIG)) || status=1; \
 		$(MAKE) -k reva1-own-checks || status=1; exit $$status
 
 signoff-revb: revb-gds revb-handoff-views
 	status=0; signoff run $(REVB_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/arundo_revb || status=1; \
+		$(call density_run,$(REVB_SIGNOFF_CONFIG)) || status=1; \
 		$(MAKE) -k revb-own-checks || status=1; exit $$status
 
 signoff-revb140: revb140-gds revb140-handoff-views
 	status=0; signoff run $(REVB140_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/arundo_revb_140 || status=1; \
+		$(call density_run,$(REVB140_SIGNOFF_CONFIG)) || status=1; \
 		$(MAKE) -k revb140-own-checks || status=1; exit $$status
+
+# Density run on a bad layout
+# A copy of revision A's filled GDS loses its Metal5 fill in the window of 800 x 800 um at the die's south-west
+# corner, which leaves about 12% there against the 25% minimum of M5Fil.h. Revision A's density run on the copy
+# must fail on that rule, and not on TM2.c alone. The GDS is read as it stands and never rebuilt here, because
+# the copy must come from the released layout.
+DENSITY_GATE := build/density_gate
+DENSITY_GATE_RULE := M5Fil.h
+
+.PHONY: density-gate-fails
+
+density-gate-fails:
+	@for file in $(BACKEND)/final.def $(BACKEND)/final.gds; do \
+		test -f $$file || { echo "density gate: FAIL, $$file is missing"; exit 1; }; done
+	rm -rf $(DENSITY_GATE) && mkdir -p $(DENSITY_GATE)
+	ln -s $(abspath $(BACKEND)/final.def) $(DENSITY_GATE)/final.def
+	$(MERGE_PYTHON) flow/remove_fill.py $(BACKEND)/final.gds $(DENSITY_GATE)/final.gds --layer 67 --box 0 0 800 800
+	@status=0; signoff run $(SIGNOFF_CONFIG:.toml=_density.toml) --only drc -j $(THREADS) -D layout=$(DENSITY_GATE) \
+		--out build/signoff/density_gate > $(DENSITY_GATE)/signoff.log 2>&1 || status=$$?; \
+	grep -E '^(FAIL|PASS|OPEN|ERROR) +drc|^ +(fail|error) |^SIGNOFF' $(DENSITY_GATE)/signoff.log; \
+	if test $$status -eq 1 && grep -E '^ +fail rule/$(subst .,\.,$(DENSITY_GATE_RULE)):' $(DENSITY_GATE)/signoff.log | grep -q -v '\[open: ' \
+		&& grep -q '^SIGNOFF FAIL ' $(DENSITY_GATE)/signoff.log; then \
+		echo "density gate: failed on $(DENSITY_GATE_RULE) in its bad input, as it must"; \
+	else echo "density gate: exit $$status without $(DENSITY_GATE_RULE) failing, log $(DENSITY_GATE)/signoff.log"; exit 1; fi
 
 # The test command of continuous integration
 # Revision A's function checks, mutants included, take the longest, so they run beside the rest, with fewer

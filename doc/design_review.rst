@@ -375,3 +375,58 @@ Rows D1 to D4 give the results.
        that placement does not close the class.
      - the grade's global route with no congested place, and sign-off's setup
        report at 7.142 ns on the multipliers' operand registers
+
+Release 1.4
+===========
+
+The changes of release 1.4 were reviewed before its runs. Rows E1 to E4 give
+the results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Density leaves the release verdict unguarded. Without the density
+       deck a relaid layout whose Metal5 falls below 25% in one window would
+       end SIGNOFF PASS, and a density configuration that includes a level's
+       configuration inherits that level's name.
+     - high
+     - Fixed in part. The density run is part of every ``make signoff`` and fails
+       it on any broken rule but TM2.c. Each level's body is shared by its
+       release and density configurations, and its name is set in one file.
+       TM2.c's open row says that the rule is the chip's. The release run
+       itself still leaves the density rules out, so the gate holds only
+       through ``make signoff``.
+     - each level's density run, with TM2.c its only failing item (release
+       1.4 runs); ``make density-gate-fails``, whose copy of revision A's GDS
+       without the Metal5 fill of one window must fail on M5Fil.h
+   * - E2
+     - Power settings of the layout in scripts that every revision reads
+       change revision A's layout and views as well.
+     - high
+     - Every power setting of the layout lives in revision B's own stage
+       wrapper and in the grade's. Revisions A and A1 are compared with
+       release 1.2 by content.
+     - ``make signoff``'s ``release-hashes`` (release 1.4 runs)
+   * - E3
+     - An operand hold brought over from the sweep, formed away from the
+       slot copies, reopens the grade's worst class, the operand select.
+     - high
+     - In the grade any operand hold is formed beside each consumer from its
+       own slot copy, and the slot copies patch is rebased.
+     - the grade's worst slack on the operand-select class against +0.1 ns
+       (release 1.4 runs)
+   * - E4
+     - "No output changes" was asserted, not shown.
+     - medium
+     - Valid bits and their clears take no new enable. Equivalence proofs
+       against revision B's RTL cover the parts whose registers match, and
+       assertions show that a held value is never used.
+     - the equivalence proofs, and the assertions in the testbench runs
+       (release 1.4 runs)

@@ -4,3 +4,4 @@ name = "arundo_density"
 
 [decks]
 density = true
+extra_rules = false    # as in the release run: without --release a design of over 10,000 cells takes the extra rules too

@@ -131,7 +131,7 @@ own-port-clocks-fail:
 
 # TopMetal2 left to the chip
 # The kit's density deck holds TopMetal2 to its global minimum (TM2.c), a rule of the whole chip, while the
-# block leaves that layer free for the chip's routes and fill. This check stands in: the GDS has no shape on it.
+# block leaves that layer free for the chip's routes and fill. This check keeps it free: the GDS has no shape on it.
 OWN_GDS ?= $(BACKEND)/final.gds
 
 own-topmetal2:
