@@ -207,6 +207,17 @@ REVB_REPORTS := clock-report mode-timing scan-enable-timing slack-table
 $(addprefix revb-,$(REVB_REPORTS)): revb-%:
 	$(REVB_MAKE) $*
 
+# Power by unit and register group from sign-off's power runs, given as LABEL=FOLDER words. The netlist
+# defaults to the first run's own copy in its layout folder.
+RUNS ?= whole=build/signoff/record_arundo_revb frame=build/signoff/window_arundo_revb_frame \
+	fit=build/signoff/window_arundo_revb_fit
+NETLIST ?=
+
+.PHONY: power-table
+
+power-table:
+	python3 flow/power_table.py $(addprefix --run ,$(RUNS)) $(if $(NETLIST),--netlist $(NETLIST))
+
 # Revision A1
 # Its sources are copies of rtl/ and tb/ with revision A1's patches applied, and design_reva1.json names
 # them. Its layout is a stage on revision A's final database, into build/reva1, and it keeps revision A's
