@@ -257,6 +257,65 @@ version of the case with a single star at 4094: there, an AND that left out
 any one of the peak bits 11:1 still passed the saturation run. With them,
 each of the 12 inputs left out in turn fails the run in the simulator.
 
+Revision B's outputs after later patches
+----------------------------------------
+
+A patch added to ``eco/`` after release 1.3, such as clock gates or
+pipeline registers that hold their value while no point is in flight, must
+leave every output of revision B as it was on every cycle. We check that by
+simulation: the locked bench runs unchanged on the patched design, and a copy
+of revision B's released RTL runs beside it on the same inputs.
+
+``eco/reference_copy.py`` applies the release's patches of ``rtl/``
+(``revision_a1.patch`` and ``revision_b.patch``, named in
+``REVB_RELEASED_PATCHES``) to a copy of ``rtl/`` and writes it to
+``build/revb/reference`` with every module defined there renamed
+``reference_*``, declarations and instantiations both. The SRAM macros and
+the kit's clock gate cell keep their names. The script stops when a module's
+name is left anywhere in the code after renaming.
+
+``tests/bind/revision_b_outputs.sv`` is bound into ``arundo``, whose name is
+the same in the RTL and in the flat netlist, and instantiates
+``reference_arundo`` on its inputs. The outputs are compared at the falling
+edge of their own clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - clock
+     - compared
+   * - ``s_pix_tready``
+     - ``clk_core``
+     - every cycle
+   * - ``s_cfg_tready``, ``m_res_tvalid``
+     - ``clk_link``
+     - every cycle
+   * - ``m_res_tdata``, ``m_res_tlast``
+     - ``clk_link``
+     - while ``m_res_tvalid`` is high
+
+The two designs start from different states, so the comparison begins once
+each reset has been asserted and pauses while either is asserted.
+``scan_out`` is left out, because the bench holds ``scan_mode`` low. A
+difference is reported with its time, port and both values and fails the
+run, and a run that compares no cycle of either clock or no result word
+fails too. The last line of a run gives the counts, for example on the
+workload::
+
+  OUTPUTS PASS: clk_core 1096992 cycles (s_pix_tready 1096992), clk_link 571327 cycles (s_cfg_tready 571327, m_res_tvalid 571327, m_res_tdata 1738, m_res_tlast 1738)
+
+``make revb-outputs`` runs ``workload``, ``framing``, the three reset runs
+and ``saturation`` with their plusargs from ``design_revb.json``, on the
+patched RTL of ``build/revb/src/rtl`` and on the final netlist
+``build/revb/backend/final.v``. The RTL's reset runs start from a random
+state, as the bench's do, and the netlist's runs start from unknown.
+``make revb-outputs-fail`` applies ``tests/cases/own/stale_result_byte.patch``
+to the patched ``link_if.sv``, whose result register then holds a stale low
+byte on every word but a packet's last, and the workload must report
+``m_res_tdata``. ``make revb-own-checks`` includes the check, and continuous
+integration runs the bad input.
+
 Revision B at 140 MHz
 ---------------------
 

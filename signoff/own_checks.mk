@@ -209,3 +209,68 @@ own-base-layers-fail:
 	$(BASE_LAYERS) --plant $(OWN_BUILD)/bad/base_start.gds $(OWN_BUILD)/bad/base_moved.gds
 	$(call own_check_fails,base layers as revision A's,$(OWN_BUILD)/bad/base_layers.log,$(BASE_LAYERS) $(OWN_BUILD)/bad/base_start.gds \
 		$(OWN_BUILD)/bad/base_moved.gds,^(placed cells|top-cell shapes): 1 only,2)
+
+# Outputs as revision B's released RTL
+# A later change of revision B (clock gates, held pipeline registers) must leave every output as it was on
+# every cycle. The locked bench runs unchanged on the design under judgment with a renamed copy of the
+# released RTL bound beside it, which compares the outputs of each clock at its falling edge.
+# Netlist runs start from unknown, because a random start of the flat netlist runs about fifty times slower.
+
+# Revision B's RTL as released in 1.3: revision A1's patch and its own. The bench and model patches of the
+# release leave rtl/ alone, and a patch added to eco/ after the release is judged, never taken in.
+REVB_RELEASED_PATCHES := eco/revision_a1.patch eco/revision_b.patch
+OUTPUT_REFERENCE := $(REVB_BUILD)/reference
+OUTPUT_BIND := tests/bind/revision_b_outputs.sv
+OUTPUT_RUNS := workload framing reset_core reset_link reset_both saturation
+OUTPUT_FAULT_RUN := workload
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["bench"]["files"]))')
+output_args = $(shell python3 -c 'import json; print(next(args for args in json.load(open("$(DESIGN)"))["bench"]["plusargs"] \
+	if args.split()[0] == "+test=$(1)"))') $(BENCH_PERIOD)
+
+.PHONY: own-outputs own-outputs-rtl own-outputs-netlist own-outputs-fail
+
+own-outputs: own-outputs-rtl own-outputs-netlist
+
+own-outputs-rtl: $(addprefix own-outputs-rtl-,$(OUTPUT_RUNS))
+
+own-outputs-netlist: $(addprefix own-outputs-netlist-,$(OUTPUT_RUNS))
+
+$(OUTPUT_REFERENCE)/files.f: eco/reference_copy.py $(wildcard rtl/*.sv) $(REVB_RELEASED_PATCHES)
+	python3 eco/reference_copy.py --rtl rtl --out $(OUTPUT_REFERENCE) $(REVB_RELEASED_PATCHES)
+
+# $(1): run, $(2): log, $(3): command
+define output_run
+	@mkdir -p $(dir $(2))
+	@start=$$(date +%s); status=0; timeout $(OWN_TIMEOUT) $(3) > $(2) 2>&1 || status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	grep -E '^OUTPUTS |OUTPUT DIFFERS' $(2) | head -5; \
+	if test $$status -eq 0 && grep -q '^OUTPUTS PASS' $(2); then echo "outputs as revision B, $(1): PASS, $$seconds s"; \
+	elif test $$status -eq 124; then echo "outputs as revision B, $(1): FAIL, timed out after $(OWN_TIMEOUT) s, log $(2)"; exit 1; \
+	else echo "outputs as revision B, $(1): FAIL, exit $$status after $$seconds s, log $(2)"; exit 1; fi
+endef
+
+$(OWN_BUILD)/outputs/rtl.f: $(OUTPUT_REFERENCE)/files.f FORCE
+	$(call own_inputs,outputs as revision B,$(RTL_FILES) $(BENCH_FILES))
+	@mkdir -p $(@D)
+	@printf '%s\n' $(SIM_SRAM_MODELS) $(SIM_CELL_MODELS) $(RTL_FILES) $$(cat $<) $(OUTPUT_BIND) $(BENCH_FILES) > $@
+
+$(OWN_BUILD)/outputs/netlist.f: $(OUTPUT_REFERENCE)/files.f FORCE
+	$(call own_inputs,outputs as revision B,$(OWN_NETLIST) $(BENCH_FILES))
+	@mkdir -p $(@D)
+	@printf '%s\n' $(KIT_CELL_MODELS) $(SIM_SRAM_MODELS) $(OWN_NETLIST) $$(cat $<) $(OUTPUT_BIND) $(BENCH_FILES) > $@
+
+own-outputs-rtl-%: $(OWN_BUILD)/outputs/rtl.f
+	$(call output_run,RTL $*,$(OWN_BUILD)/outputs/rtl_$*.log,$(if $(filter $*,$(BENCH_RANDOM_START)),$(call \
+		RTL_SIMULATION_RANDOM,$<,arundo_tb,$(call output_args,$*),arundo),$(call RTL_SIMULATION,$<,arundo_tb,$(call output_args,$*))))
+
+own-outputs-netlist-%: $(OWN_BUILD)/outputs/netlist.f
+	$(call output_run,netlist $*,$(OWN_BUILD)/outputs/netlist_$*.log,$(call NETLIST_SIMULATION,$<,arundo_tb,$(call output_args,$*)))
+
+# The bad input is the design under judgment whose result register holds a stale low byte.
+own-outputs-fail: $(OUTPUT_REFERENCE)/files.f
+	$(call own_inputs,outputs as revision B,$(filter %/link_if.sv,$(RTL_FILES)))
+	@mkdir -p $(OWN_BUILD)/bad
+	@patch -s -o - $(filter %/link_if.sv,$(RTL_FILES)) $(OWN_CASES)/stale_result_byte.patch > $(OWN_BUILD)/bad/link_if.sv
+	@printf '%s\n' $(SIM_SRAM_MODELS) $(SIM_CELL_MODELS) $(patsubst %/link_if.sv,$(OWN_BUILD)/bad/link_if.sv,$(RTL_FILES)) \
+		$$(cat $<) $(OUTPUT_BIND) $(BENCH_FILES) > $(OWN_BUILD)/bad/outputs_files.f
+	$(call own_check_fails,outputs as revision B,$(OWN_BUILD)/bad/outputs.log,$(call RTL_SIMULATION,$(OWN_BUILD)/bad/outputs_files.f,arundo_tb,$(call output_args,$(OUTPUT_FAULT_RUN))),OUTPUT DIFFERS.*m_res_tdata,1)
