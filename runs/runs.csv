@@ -64,3 +64,5 @@ R63,R49 from a clean checkout of 3554241: revision A's release 1.3 run; SIGNOFF 
 R64,R51 from the same checkout: revision A1's release 1.3 run; SIGNOFF FAIL on drc TM2.c alone (open),GDS,0.670,0.000,0.098 (fast),,0,1589278,r56_revb_140.rst
 R65,R50 from the same checkout: revision B's release 1.3 run; SIGNOFF FAIL on drc TM2.c alone (open),GDS,0.892,0.000,0.096 (fast),,0,1687889,r56_revb_140.rst
 R66,R62 from the same checkout pulled to db0df91: the grade's release 1.3 run; SIGNOFF FAIL on drc TM2.c alone (open),GDS,0.151,0.000,0.103 (fast),,0,1719169,r56_revb_140.rst
+R67,revision B with eco/revb_power/edge_holds.patch: experiment at 4 threads; workload power 45.82 mW (R50 56.83),final DEF (sign-off power only),0.396,0.000,0.084 (fast),8 congested at global route,0,1680474,r67_power_recovery.rst
+R68,the grade with eco/revb_power/edge_holds.patch: experiment at 4 threads; workload power 53.46 mW (R62 64.93),final DEF (sign-off power only),0.410,0.000,0.093 (fast),0 congested at global route,0,1721563,r67_power_recovery.rst
