@@ -66,10 +66,14 @@ What failed or was not run
 --------------------------
 
 The held-step assertion of the offset divider's second stage fails in the simulator that sign-off's
-bench uses, in every run of revision B's bench, while the project's output comparison with revision B's
-released RTL passes the saturation run on the patched RTL in the team's simulator. The cause is not
-found yet, so the patch is kept out of revision B's sources (``eco/*.patch``) until it is, and no level
-takes it. R67 and R68 were made with the patch copied into ``eco/``. Their layouts are experiments at 4
+bench uses, in every run of revision B's bench, the first time between 18.7 us and 3.65 ms. Split into
+its terms, only the remainder differs, and it differs as if the second stage had loaded the first
+stage's value from after the same edge: 0x268 where the value ahead of the edge gives 0x134, in the
+saturation run at 82.768 us. Taking the candidate bits off their gated clock onto the core clock with the
+advance as a data enable changed nothing. The first stage's assertion, which reads the terms register
+in the same way, never fails. The project's output comparison with revision B's released RTL passes the
+saturation run on the patched RTL in the team's simulator. The cause is not found yet, so the patch is
+kept out of revision B's sources (``eco/*.patch``) until it is, and no level takes it. R67 and R68 were made with the patch copied into ``eco/``. Their layouts are experiments at 4
 threads. R67's global route had 8 congested places, and neither layout has run sign-off's timing.
 The balanced reset tree, the safe gates of status counters and the slew target of the clock tree were
 not applied yet.
