@@ -17,8 +17,8 @@ SYNTHESIZE = gatesyn --run-record $(1)/record.json tools/synth.tcl $(1) $(2) $(T
 # Layout: an OpenROAD script run by the router
 LAYOUT = laypnr -exit -no_splash -threads $(THREADS)
 
-# Simulation: FILE_LIST MODEL TOP SEED
-SIMULATE = poppy sim -f $(1) $(2) --top $(3) --seed $(4)
+# Simulation of a unit bench in four states with the kit's functional models: FILE_LIST TOP SEED PLUSARGS
+SIMULATE = poppy sim -f $(1) -DFUNCTIONAL --timescale 1ns/1ps --top $(2) --threads $(THREADS) --seed $(3) $(4)
 
 # Equivalence of the last netlist of the flow with the RTL
 # The reference leaves out scan_out, which the RTL ties low and the layout stitches; scan_en is held low.
