@@ -1,9 +1,11 @@
-# Star-unit testbench: make -C tests/unit/star [run | run-a1 | run-a1-faults] [BUILD=folder]
+# Star-unit testbench: make -C tests/unit/star [run | run-a1 | run-a1-faults | run-a1-sim | run-a1-sim-faults] [BUILD=folder]
 
 ROOT := $(abspath ../../..)
 BUILD ?= $(ROOT)/build/star
 SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 PYTHON ?= python3
+
+include $(ROOT)/tools/tools.mk
 
 SOURCES := \
 	$(ROOT)/rtl/star_unit.sv \
@@ -17,7 +19,7 @@ SOURCES := \
 	$(SRAM)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
 	$(CURDIR)/tb_star_unit.sv
 
-.PHONY: run run-a1 run-a1-faults lint clean
+.PHONY: run run-a1 run-a1-faults run-a1-sim run-a1-sim-faults lint clean
 
 run: $(BUILD)/obj_dir/Vtb_star_unit $(BUILD)/vectors/plan.hex
 	$(BUILD)/obj_dir/Vtb_star_unit +vectors=$(BUILD)/vectors +verilator+error+limit+50
@@ -54,6 +56,12 @@ A1_SOURCES = \
 run-a1: $(A1_BUILD)/obj_dir/Vtb_star_a1 $(A1_BUILD)/vectors/plan.hex
 	$(A1_BUILD)/obj_dir/Vtb_star_a1 +vectors=$(A1_BUILD)/vectors +verilator+error+limit+200
 
+# In the simulator a run passes only when it exits cleanly and prints the bench's verdict
+run-a1-sim: $(A1_BUILD)/files.f $(A1_BUILD)/vectors/plan.hex
+	$(call SIMULATE,$(A1_BUILD)/files.f,tb_star_a1,1,+vectors=$(A1_BUILD)/vectors) > $(A1_BUILD)/sim.log 2>&1; \
+		status=$$?; cat $(A1_BUILD)/sim.log; \
+		test $$status -eq 0 && grep -q '^A1 star bench: every check passed$$' $(A1_BUILD)/sim.log
+
 $(A1_BUILD)/src/patched: $(A1_COPIED) $(A1_PATCHES)
 	rm -rf $(A1_BUILD)/src && mkdir -p $(A1_BUILD)/src
 	cp -r $(ROOT)/rtl $(ROOT)/tb $(ROOT)/model $(A1_BUILD)/src/
@@ -71,24 +79,34 @@ $(A1_BUILD)/obj_dir/Vtb_star_a1: $(A1_SOURCES)
 	verilator --binary --timing --timescale 1ns/1ps -j 4 -O2 -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL \
 		--top-module tb_star_a1 -Mdir $(A1_BUILD)/obj_dir $(A1_SOURCES)
 
-# Each flag fault is applied to a copy of the RTL patch, and the A1 run on it must fail
-FAULTS := saturation_flag_stuck saturation_flag_bit1 saturation_flag_without_msb
+$(A1_BUILD)/files.f: $(A1_SOURCES)
+	printf '%s\n' $(A1_SOURCES) > $@
 
-run-a1-faults:
-	@for fault in $(FAULTS); do \
+# Each flag fault is applied to a copy of the RTL patch, and the A1 run on it must fail
+FAULTS := saturation_flag_stuck saturation_flag_stuck_high saturation_flag_bit1 saturation_flag_without_msb
+
+define fault_runs
+	for fault in $(FAULTS); do \
 		folder=$(BUILD)/faults/$$fault; \
 		rm -rf $$folder/eco && mkdir -p $$folder/eco && cp $(ROOT)/eco/revision_a1.patch $$folder/eco/; \
 		patch -d $$folder -p1 --batch --quiet < $(ROOT)/tests/cases/own/$$fault.patch || exit 1; \
-		if $(MAKE) --no-print-directory run-a1 A1_BUILD=$$folder A1_PATCH=$$folder/eco/revision_a1.patch \
-			> $$folder/run.log 2>&1; then \
+		if $(MAKE) --no-print-directory $(1) A1_BUILD=$$folder A1_PATCH=$$folder/eco/revision_a1.patch \
+			> $$folder/$(1).log 2>&1; then \
 			echo "$$fault: A1 checks passed, a miss"; exit 1; \
 		fi; \
-		if ! grep -q 'A1 star bench: [0-9]* checks failed' $$folder/run.log; then \
-			echo "$$fault: the run stopped before its checks, see $$folder/run.log"; exit 1; \
+		if ! grep -q 'A1 star bench: [0-9]* checks failed' $$folder/$(1).log; then \
+			echo "$$fault: the run stopped before its checks, see $$folder/$(1).log"; exit 1; \
 		fi; \
 		echo "$$fault: A1 checks failed as they must"; \
-		grep '^FAIL' $$folder/run.log; \
+		grep '^FAIL' $$folder/$(1).log; \
 	done
+endef
+
+run-a1-faults:
+	@$(call fault_runs,run-a1)
+
+run-a1-sim-faults:
+	@$(call fault_runs,run-a1-sim)
 
 clean:
 	rm -rf $(BUILD)/obj_dir $(BUILD)/vectors $(BUILD)/a1 $(BUILD)/faults
