@@ -326,5 +326,6 @@ which ``design_revb_140.json`` names (``python3 eco/design_revb.py --grade
 constraints). The patch changes ``fit_sweep.sv`` and ``fit_pass.sv`` alone:
 the next slot is formed once in ``slot_next``, and copies of the slot
 register beside each multiplier's operand select and each accumulator load
-it with ``slot_hot`` (*Slot copies* in the specification). The grade takes
-revision B's testbench and cases unchanged.
+it with ``slot_hot``. Each copy holds only the slots that its consumer reads
+(*Slot copies* in the specification). The grade takes revision B's
+testbench and cases unchanged.

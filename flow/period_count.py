@@ -29,7 +29,7 @@ CLASSES = (
 
 BANK = re.compile(r"^(g_bank\[\d+\]\.u_edge_bank)\.(mem_enable|mem_write\$|mem_address|forward)")
 ACCUMULATOR = re.compile(r"^u_fit_engine\.u_pass\.u_weight\.g_sum\[\d+\]\.sum_q")
-SLOT = re.compile(r"^u_fit_engine\.u_(sweep|pass)\.(\S+\.)?\w*slot_hot\[")
+SLOT = re.compile(r"^u_fit_engine\.u_(sweep|pass)\.(\S+\.)?\w*slot_hot\b")
 
 
 def instance(pin):

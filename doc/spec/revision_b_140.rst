@@ -37,25 +37,39 @@ registers' gates.
 
    * - register
      - consumer
+     - slots held
    * - ``u_sweep.g_operand_slot[m].operand_slot_hot``
      - operand select of multiplier ``m`` in the sweep
+     - 4:0 for every ``m``
    * - ``u_sweep.g_sight[i].sight_slot_hot``
      - gate and first-term select of line-of-sight sum ``i``
+     - 4:3
    * - ``u_sweep.square_slot_hot``
      - gate and first-term select of the square sum
+     - 0
    * - ``u_pass.g_operand_slot[m].operand_slot_hot``
      - operand select of multiplier ``m`` in the pass
+     - 2:0, 1:0 and 3:0 for ``m`` = 0, 1 and 2
    * - ``u_pass.g_projection[a].projection_slot_hot``
      - gate and first-term select of projection ``a``
+     - 3 for ``a`` = 0, 0 for ``a`` = 1
    * - ``u_pass.distance_slot_hot``
      - gate and first-term select of the distance
+     - 1
    * - ``u_pass.weight_slot_hot``
      - the weighting's gates, the operand select of its two multipliers and
        its done flag
+     - 3:0
 
-A copy is declared as wide as ``slot_hot``, and synthesis keeps only the
-bits that its consumer reads: 38 flops, so the grade has 15,193 registers
-against revision B's 15,155 before scan.
+A copy holds only the slots that its consumer reads, from the first to the
+last, and its bounds come from the same slot functions as the schedule, so
+they follow the multiplier count. The table gives them for three
+multipliers. The operand selects of the pass skip products 7, 9 and 10,
+which are not issued there, so multiplier 1 reads slots 0 and 1 alone. The
+copies hold 38 flops, so the grade has 15,193 registers against revision
+B's 15,155 before scan. Each bit keeps its name in the netlist
+(``u_sweep.g_sight[1].sight_slot_hot[3]``), except that a copy of a single
+slot becomes a plain flop without an index (``u_sweep.square_slot_hot``).
 
 Timing
 ------

@@ -58,7 +58,7 @@ diff -ruN a/rtl/fit_pass.sv b/rtl/fit_pass.sv
        end
      end
    end
-@@ -282,17 +296,40 @@
+@@ -282,17 +296,72 @@
      request_b[11] = square;
    end
  
@@ -66,13 +66,49 @@ diff -ruN a/rtl/fit_pass.sv b/rtl/fit_pass.sv
 -    for (int m = 0; m < N; m++) begin
 -      operand_a[m] = '0;
 -      operand_b[m] = '0;
+-      for (int p = 0; p < PRODUCTS; p++) begin
+-        if (issued(p) && p % N == m && slot_hot[slot_of(p)]) begin
+-          operand_a[m] = request_a[p];
+-          operand_b[m] = request_b[p];
++  // Bounds of each copy: the first and last slot that its consumer reads
++  function automatic int first_operand_slot(input int m);
++    for (int p = m; p < PRODUCTS; p += N) begin
++      if (issued(p)) begin
++        return slot_of(p);
++      end
++    end
++    return 0;
++  endfunction
++
++  function automatic int last_operand_slot(input int m);
++    int slot;
++    slot = 0;
++    for (int p = m; p < PRODUCTS; p += N) begin
++      if (issued(p)) begin
++        slot = slot_of(p);
++      end
++    end
++    return slot;
++  endfunction
++
++  function automatic int earlier_slot(input int a, input int b);
++    return (a < b) ? a : b;
++  endfunction
++
++  function automatic int later_slot(input int a, input int b);
++    return (a < b) ? b : a;
++  endfunction
++
 +  // The multipliers stand far from the pass, so each one selects its operands on its own copy of
 +  // slot_hot placed beside it, and the accumulators below and fit_weight keep copies of their own.
 +  // Every copy loads slot_next together with slot_hot and equals it in every cycle. The long wire from
 +  // the slot logic then runs ahead of a register, and each copy drives a small fanout. Synthesis keeps
-+  // every register, which keeps the copies apart.
++  // every register, which keeps the copies apart. A copy holds only the slots that its consumer reads.
 +  for (genvar m = 0; m < N; m++) begin : g_operand_slot
-+    logic [PERIOD-1:0] operand_slot_hot;
++    localparam int FIRST = first_operand_slot(m);
++    localparam int LAST = last_operand_slot(m);
++
++    logic [LAST:FIRST] operand_slot_hot;
 +    logic [19:0]       selected_a;
 +    logic [19:0]       selected_b;
 +
@@ -80,18 +116,15 @@ diff -ruN a/rtl/fit_pass.sv b/rtl/fit_pass.sv
 +      if (!rst_n) begin
 +        operand_slot_hot <= '0;
 +      end else begin
-+        operand_slot_hot <= slot_next;
++        operand_slot_hot <= slot_next[LAST:FIRST];
 +      end
 +    end
 +
 +    always_comb begin
 +      selected_a = '0;
 +      selected_b = '0;
-       for (int p = 0; p < PRODUCTS; p++) begin
--        if (issued(p) && p % N == m && slot_hot[slot_of(p)]) begin
--          operand_a[m] = request_a[p];
--          operand_b[m] = request_b[p];
-+        if (issued(p) && p % N == m && operand_slot_hot[slot_of(p)]) begin
++      for (int p = m; p < PRODUCTS; p += N) begin
++        if (issued(p) && operand_slot_hot[slot_of(p)]) begin
 +          selected_a = request_a[p];
 +          selected_b = request_b[p];
          end
@@ -106,25 +139,28 @@ diff -ruN a/rtl/fit_pass.sv b/rtl/fit_pass.sv
      for (int p = 0; p < PRODUCTS; p++) begin
        result[p] = product[p%N];
      end
-@@ -308,6 +345,17 @@
+@@ -308,6 +377,20 @@
      logic [41:0] first_sum;
      logic [41:0] second_sum;
  
 +    // Own copy of the slot
-+    logic [PERIOD-1:0] projection_slot_hot;
++    localparam int FIRST = earlier_slot(emerging_slot(3*axis), emerging_slot(3*axis+2));
++    localparam int LAST = later_slot(emerging_slot(3*axis), emerging_slot(3*axis+2));
++
++    logic [LAST:FIRST] projection_slot_hot;
 +
 +    always_ff @(posedge clk or negedge rst_n) begin
 +      if (!rst_n) begin
 +        projection_slot_hot <= '0;
 +      end else begin
-+        projection_slot_hot <= slot_next;
++        projection_slot_hot <= slot_next[LAST:FIRST];
 +      end
 +    end
 +
      always_comb begin
        first_sum = 42'(signed'(result[3*axis]));
        second_sum = projection_q;
-@@ -322,7 +370,7 @@
+@@ -322,7 +405,7 @@
  
      clock_gate u_gate (
          .clk(clk),
@@ -133,7 +169,7 @@ diff -ruN a/rtl/fit_pass.sv b/rtl/fit_pass.sv
          .test_enable(scan_en),
          .gated_clk(projection_clk)
      );
-@@ -330,7 +378,7 @@
+@@ -330,7 +413,7 @@
      always_ff @(posedge projection_clk or negedge rst_n) begin
        if (!rst_n) begin
          projection_q <= '0;
@@ -142,18 +178,21 @@ diff -ruN a/rtl/fit_pass.sv b/rtl/fit_pass.sv
          projection_q <= first_sum;
        end else begin
          projection_q <= second_sum;
-@@ -393,9 +441,20 @@
+@@ -393,9 +476,23 @@
    logic               distance_clk;
    logic               residual_clk;
  
 +  // Own copy of the slot
-+  logic [PERIOD-1:0]  distance_slot_hot;
++  localparam int DISTANCE_FIRST = earlier_slot(emerging_slot(6), emerging_slot(8));
++  localparam int DISTANCE_LAST = later_slot(emerging_slot(6), emerging_slot(8));
++
++  logic [DISTANCE_LAST:DISTANCE_FIRST] distance_slot_hot;
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      distance_slot_hot <= '0;
 +    end else begin
-+      distance_slot_hot <= slot_next;
++      distance_slot_hot <= slot_next[DISTANCE_LAST:DISTANCE_FIRST];
 +    end
 +  end
 +
@@ -164,7 +203,7 @@ diff -ruN a/rtl/fit_pass.sv b/rtl/fit_pass.sv
        .test_enable(scan_en),
        .gated_clk(distance_clk)
    );
-@@ -403,7 +462,7 @@
+@@ -403,7 +500,7 @@
    always_ff @(posedge distance_clk or negedge rst_n) begin
      if (!rst_n) begin
        distance_q <= '0;
@@ -173,7 +212,7 @@ diff -ruN a/rtl/fit_pass.sv b/rtl/fit_pass.sv
        if (slot_of(8) == slot_of(6)) begin
          distance_q <= 42'(signed'(result[6])) - 42'(signed'(radius_squared)) + 42'(signed'(result[8]));
        end else begin
-@@ -447,6 +506,17 @@
+@@ -447,6 +544,17 @@
  
    // Weights and accumulators
  
@@ -191,7 +230,7 @@ diff -ruN a/rtl/fit_pass.sv b/rtl/fit_pass.sv
    // A point's plane coordinates and residual are taken in the slot in which revision A issued product 9,
    // where the schedule keeps them together.
    fit_weight #(
-@@ -459,7 +529,7 @@
+@@ -459,7 +567,7 @@
        .scan_en(scan_en),
        .start(start),
        .clear_sums(clear_sums),
@@ -259,7 +298,7 @@ diff -ruN a/rtl/fit_sweep.sv b/rtl/fit_sweep.sv
        end
      end
    end
-@@ -278,17 +292,40 @@
+@@ -278,17 +292,60 @@
      request_b[11] = polynomial_q;
    end
  
@@ -267,13 +306,37 @@ diff -ruN a/rtl/fit_sweep.sv b/rtl/fit_sweep.sv
 -    for (int m = 0; m < N; m++) begin
 -      operand_a[m] = '0;
 -      operand_b[m] = '0;
+-      for (int p = 0; p < PRODUCTS; p++) begin
+-        if (p % N == m && slot_hot[slot_of(p)]) begin
+-          operand_a[m] = request_a[p];
+-          operand_b[m] = request_b[p];
++  // Bounds of each copy: the first and last slot that its consumer reads
++  function automatic int first_operand_slot(input int m);
++    return slot_of(m);
++  endfunction
++
++  function automatic int last_operand_slot(input int m);
++    return slot_of(m + N * ((PRODUCTS - 1 - m) / N));
++  endfunction
++
++  function automatic int earlier_slot(input int a, input int b);
++    return (a < b) ? a : b;
++  endfunction
++
++  function automatic int later_slot(input int a, input int b);
++    return (a < b) ? b : a;
++  endfunction
++
 +  // The multipliers stand far from the sweep, so each one selects its operands on its own copy of
 +  // slot_hot placed beside it, and the accumulators below keep copies of their own. Every copy loads
 +  // slot_next together with slot_hot and equals it in every cycle. The long wire from the slot logic
 +  // then runs ahead of a register, and each copy drives a small fanout. Synthesis keeps every
-+  // register, which keeps the copies apart.
++  // register, which keeps the copies apart. A copy holds only the slots that its consumer reads.
 +  for (genvar m = 0; m < N; m++) begin : g_operand_slot
-+    logic [PERIOD-1:0] operand_slot_hot;
++    localparam int FIRST = first_operand_slot(m);
++    localparam int LAST = last_operand_slot(m);
++
++    logic [LAST:FIRST] operand_slot_hot;
 +    logic [19:0]       selected_a;
 +    logic [19:0]       selected_b;
 +
@@ -281,18 +344,15 @@ diff -ruN a/rtl/fit_sweep.sv b/rtl/fit_sweep.sv
 +      if (!rst_n) begin
 +        operand_slot_hot <= '0;
 +      end else begin
-+        operand_slot_hot <= slot_next;
++        operand_slot_hot <= slot_next[LAST:FIRST];
 +      end
 +    end
 +
 +    always_comb begin
 +      selected_a = '0;
 +      selected_b = '0;
-       for (int p = 0; p < PRODUCTS; p++) begin
--        if (p % N == m && slot_hot[slot_of(p)]) begin
--          operand_a[m] = request_a[p];
--          operand_b[m] = request_b[p];
-+        if (p % N == m && operand_slot_hot[slot_of(p)]) begin
++      for (int p = m; p < PRODUCTS; p += N) begin
++        if (operand_slot_hot[slot_of(p)]) begin
 +          selected_a = request_a[p];
 +          selected_b = request_b[p];
          end
@@ -307,18 +367,21 @@ diff -ruN a/rtl/fit_sweep.sv b/rtl/fit_sweep.sv
      for (int p = 0; p < PRODUCTS; p++) begin
        result[p] = product[p%N];
      end
-@@ -302,9 +339,20 @@
+@@ -302,9 +359,23 @@
      logic               sight_clk;
      logic signed [44:0] sight_q;
  
 +    // Own copy of the slot
-+    logic [PERIOD-1:0]  sight_slot_hot;
++    localparam int FIRST = earlier_slot(emerging_slot(i), emerging_slot(3+i));
++    localparam int LAST = later_slot(emerging_slot(i), emerging_slot(3+i));
++
++    logic [LAST:FIRST]  sight_slot_hot;
 +
 +    always_ff @(posedge clk or negedge rst_n) begin
 +      if (!rst_n) begin
 +        sight_slot_hot <= '0;
 +      end else begin
-+        sight_slot_hot <= slot_next;
++        sight_slot_hot <= slot_next[LAST:FIRST];
 +      end
 +    end
 +
@@ -329,7 +392,7 @@ diff -ruN a/rtl/fit_sweep.sv b/rtl/fit_sweep.sv
          .test_enable(scan_en),
          .gated_clk(sight_clk)
      );
-@@ -312,7 +360,7 @@
+@@ -312,7 +383,7 @@
      always_ff @(posedge sight_clk or negedge rst_n) begin
        if (!rst_n) begin
          sight_q <= '0;
@@ -338,18 +401,21 @@ diff -ruN a/rtl/fit_sweep.sv b/rtl/fit_sweep.sv
          if (slot_of(3 + i) == slot_of(i)) begin
            sight_q <= 45'(signed'(offset[i])) + 45'(signed'(result[i])) + 45'(signed'(result[3+i]));
          end else begin
-@@ -392,9 +440,20 @@
+@@ -392,9 +463,23 @@
    logic [40:0] square_sum_q;
    logic        square_clk;
  
 +  // Own copy of the slot
-+  logic [PERIOD-1:0] square_slot_hot;
++  localparam int SQUARE_FIRST = earlier_slot(emerging_slot(6), emerging_slot(8));
++  localparam int SQUARE_LAST = later_slot(emerging_slot(6), emerging_slot(8));
++
++  logic [SQUARE_LAST:SQUARE_FIRST] square_slot_hot;
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      square_slot_hot <= '0;
 +    end else begin
-+      square_slot_hot <= slot_next;
++      square_slot_hot <= slot_next[SQUARE_LAST:SQUARE_FIRST];
 +    end
 +  end
 +
@@ -360,7 +426,7 @@ diff -ruN a/rtl/fit_sweep.sv b/rtl/fit_sweep.sv
        .test_enable(scan_en),
        .gated_clk(square_clk)
    );
-@@ -419,7 +478,7 @@
+@@ -419,7 +504,7 @@
    always_ff @(posedge square_clk or negedge rst_n) begin
      if (!rst_n) begin
        square_sum_q <= '0;
