@@ -316,6 +316,64 @@ byte on every word but a packet's last, and the workload must report
 ``m_res_tdata``. ``make revb-own-checks`` includes the check, and continuous
 integration runs the bad input.
 
+Revision B's power patch
+------------------------
+
+``revision_b_power.patch`` applies after ``revision_b_bench.patch`` (the
+copy takes every patch in sorted order) and changes ``edge_offset.sv`` and
+``edge_unit.sv`` alone. It was made for the edge unit's 13.64 mW of
+revision B's 56.83 mW on the workload at the typical corner, from its
+queue entries' arrival bus (2.52 mW) and its two offset dividers, which
+loaded all 244 of their flops on every beat (3.6 mW) though a candidate
+comes on one beat in a few thousand (``runs/power_revb_before.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - change
+   * - ``edge_offset.sv``
+     - new inputs ``scan_en`` and ``advance``; the module is clocked by
+       the core clock, and the candidate bits by a gate opened by
+       ``advance``. The terms, each divider step and the result load
+       through a gate of their own, opened by ``advance`` and the
+       candidate bit that reaches them.
+   * - ``edge_unit.sv``
+     - the offset units take the core clock, ``scan_en`` and the
+       pipeline's enable. The products load only with their pixel's
+       candidate, the coordinates only with the product's valid bit, and
+       each parity's queue arrival only when a point goes to it, each
+       through its own gate.
+
+Every new gate is a ``clock_gate`` on the core clock with ``scan_en`` as
+its test enable, and none hangs off another gate's output. The candidate
+and valid bits keep their clocks, so no valid bit and no clear takes a new
+enable. The held registers hold other values than revision B's between
+points, so equivalence with revision B's released RTL does not hold
+register by register. Instead, each held stage carries an assertion, at the
+falling edge of the core clock, that a stage read with its candidate bit
+loaded that candidate's value: ``held_terms``, ``held_step`` (each divider
+step), ``held_result``, ``held_even_product`` and ``held_odd_product``,
+``held_even_coordinate`` and ``held_odd_coordinate``, and ``held_route``
+(each parity). They run in every run of the locked bench on the RTL, in
+sign-off's bench and in the simulator. The netlist has no assertions: it is
+proved equal to its own patched RTL by the flow's equivalence stage, and
+``make revb-outputs`` compares its outputs on every cycle with revision B's
+released RTL.
+
+``held_step`` recomputes the expected step from the previous stage's
+registers through the functions ``step_fits`` and ``step_remainder``. A
+first form took ``$past`` of the step's own combinational ``remainder`` and
+``fits``, and in Verilator 5.046 it failed in the saturation run wherever two
+stages loaded on consecutive edges, while the registers themselves held the
+right values (a trace of the stages around 82.76 us of that run) and the
+simulator passed it. ``$past`` of a register reads the same in both.
+
+``make revb-held-fail`` applies ``tests/cases/own/step_gate_shut.patch``,
+which keeps the third step's gate shut, and the saturation run in the
+simulator must fail on that step's ``held_step``. Continuous integration
+runs it.
+
 Revision B at 140 MHz
 ---------------------
 

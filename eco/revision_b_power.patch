@@ -9,7 +9,7 @@
      input  logic        allowed,
      input  logic [15:0] threshold,
      input  logic [15:0] minus,
-@@ -29,46 +31,89 @@
+@@ -29,46 +31,105 @@
    assign peak = allowed & ($signed(centre) > $signed(threshold)) & (rise_minus > 0) & (rise_plus >= 0);
  
    // Stage 0 holds the terms, and stages 1 to 5 find one quotient bit each, most significant first.
@@ -52,6 +52,19 @@
 +  held_terms: assert property (@(negedge clk) advance && peak |=> stage_negative[0] == $past(plus_over_minus[16])
 +      && stage_divisor[0] == $past(curvature[16:0]));
 +
++  // One restoring step, as the held-value checks recompute it
++  function automatic logic step_fits(logic [16:0] remainder_in, logic [16:0] divisor_in);
++    logic [18:0] trial;
++    trial = {1'b0, remainder_in, 1'b0} - {2'b0, divisor_in};
++    return ~trial[18];
++  endfunction
++
++  function automatic logic [16:0] step_remainder(logic [16:0] remainder_in, logic [16:0] divisor_in);
++    logic [18:0] trial;
++    trial = {1'b0, remainder_in, 1'b0} - {2'b0, divisor_in};
++    return trial[18] ? {remainder_in[15:0], 1'b0} : trial[16:0];
++  endfunction
++
    for (genvar i = 1; i <= STEPS; i++) begin : g_step
      logic [18:0]  difference;
      logic         fits;
@@ -64,15 +77,15 @@
      assign difference = {1'b0, stage_remainder[i-1], 1'b0} - {2'b0, stage_divisor[i-1]};
      assign fits = ~difference[18];
 +    assign remainder = fits ? difference[16:0] : {stage_remainder[i-1][15:0], 1'b0};
- 
--    always_ff @(posedge clk) begin
++
 +    clock_gate u_step_gate (
 +        .clk(clk),
 +        .enable(advance & stage_candidate[i-1]),
 +        .test_enable(scan_en),
 +        .gated_clk(step_clk)
 +    );
-+
+ 
+-    always_ff @(posedge clk) begin
 +    always_ff @(posedge pipe_clk) begin
        stage_candidate[i] <= stage_candidate[i-1];
 +    end
@@ -98,13 +111,16 @@
        end
      end
 +
-+    held_step: assert property (@(negedge clk) advance && stage_candidate[i-1] |=> stage_remainder[i] == $past(remainder)
-+        && stage_divisor[i] == $past(stage_divisor[i-1]) && stage_negative[i] == $past(stage_negative[i-1])
-+        && quotient[0] == $past(fits));
++    // The expected step is recomputed from the previous stage's registers. Verilator's $past of the step's own
++    // remainder and fits gave the value after the edge whenever two stages loaded on consecutive edges.
++    held_step: assert property (@(negedge clk) advance && stage_candidate[i-1] |=>
++        stage_remainder[i] == step_remainder($past(stage_remainder[i-1]), $past(stage_divisor[i-1]))
++        && quotient[0] == step_fits($past(stage_remainder[i-1]), $past(stage_divisor[i-1]))
++        && stage_divisor[i] == $past(stage_divisor[i-1]) && stage_negative[i] == $past(stage_negative[i-1]));
    end
  
    // Rounding, half away from zero
-@@ -78,10 +123,30 @@
+@@ -78,10 +139,30 @@
    assign half_test = {1'b0, stage_remainder[STEPS], 1'b0} - {2'b0, stage_divisor[STEPS]};
    assign round_up = ~half_test[18];
  
