@@ -246,10 +246,13 @@ revb-own-checks: revb-sources
 	$(REVB_MAKE) -k own-checks own-eco-checks own-outputs
 
 # Outputs on every cycle as revision B's released RTL, on its RTL and final netlist, and on a bad copy
-.PHONY: revb-outputs revb-outputs-fail
+.PHONY: revb-outputs revb-outputs-fail revb-held-fail
 
 revb-outputs: revb-sources
 	$(REVB_MAKE) -k own-outputs
+
+revb-held-fail: revb-sources
+	$(REVB_MAKE) own-held-fail
 
 revb-outputs-fail: revb-sources
 	$(REVB_MAKE) own-outputs-fail
@@ -402,7 +405,7 @@ density-gate-fails:
 # Revision A's function checks, mutants included, take the longest, so they run beside the rest, with fewer
 # jobs than a layout's eight threads.
 CI_CHECKS := reva1-bench revb-bench revb140-bench bench-sim reva1-bench-sim check-flow revb140-early-synth \
-	own-eco-checks-fail slack-table-fails own-topmetal2-fail own-base-layers-fail own-spares-fail revb-outputs-fail
+	own-eco-checks-fail slack-table-fails own-topmetal2-fail own-base-layers-fail own-spares-fail revb-outputs-fail revb-held-fail
 
 .PHONY: ci ci-function ci-checks
 

@@ -266,6 +266,22 @@ own-outputs-rtl-%: $(OWN_BUILD)/outputs/rtl.f
 own-outputs-netlist-%: $(OWN_BUILD)/outputs/netlist.f
 	$(call output_run,netlist $*,$(OWN_BUILD)/outputs/netlist_$*.log,$(call NETLIST_SIMULATION,$<,arundo_tb,$(call output_args,$*)))
 
+# Held values of revision B's power patch
+# Each clock gate of the edge pipeline carries an assertion that a stage read with its candidate bit loaded
+# that candidate's value. The bad input shuts the gate of the offset divider's third step, and the
+# saturation run, whose maxima come on consecutive pixels, must fail on that step's assertion.
+HELD_FAULT_RUN := saturation
+
+.PHONY: own-held-fail
+
+own-held-fail:
+	$(call own_inputs,held values of the edge pipeline,$(filter %/edge_offset.sv,$(RTL_FILES)) $(BENCH_FILES))
+	@mkdir -p $(OWN_BUILD)/bad
+	@patch -s -o - $(filter %/edge_offset.sv,$(RTL_FILES)) $(OWN_CASES)/step_gate_shut.patch > $(OWN_BUILD)/bad/edge_offset.sv
+	@printf '%s\n' $(SIM_SRAM_MODELS) $(SIM_CELL_MODELS) $(patsubst %/edge_offset.sv,$(OWN_BUILD)/bad/edge_offset.sv,$(RTL_FILES)) \
+		$(BENCH_FILES) > $(OWN_BUILD)/bad/held_files.f
+	$(call own_check_fails,held values of the edge pipeline,$(OWN_BUILD)/bad/held.log,$(call RTL_SIMULATION,$(OWN_BUILD)/bad/held_files.f,arundo_tb,$(call output_args,$(HELD_FAULT_RUN))),offset\.g_step\[3\]\.held_step,1)
+
 # The bad input is the design under judgment whose result register holds a stale low byte.
 own-outputs-fail: $(OUTPUT_REFERENCE)/files.f
 	$(call own_inputs,outputs as revision B,$(filter %/link_if.sv,$(RTL_FILES)))
