@@ -24,7 +24,8 @@ PLACE_STAGE := flow/place.tcl
 # Revision B
 # Revision B is an ECO on revision A's final database. Its netlist, synthesized and scan-inserted as revision
 # A's, takes revision A's outline, pins, macros and grid, and is placed and routed anew. Its make targets run
-# this Makefile again with REVISION=b.
+# this Makefile again with REVISION=b. Its placement and later stages run revision A's scripts through
+# flow/revb_stage.tcl, which adds revision B's settings and builds the reset trees before repair.
 REVISION := a
 REVB_BUILD := build/revb
 REVB_START := build/backend/final.odb
@@ -33,12 +34,18 @@ DESIGN := design_revb.json
 FLOORPLAN_SCRIPT := flow/eco_floorplan.tcl
 FLOORPLAN_SCRIPTS := flow/eco_floorplan.tcl flow/scan_swap.tcl flow/grid.tcl
 FLOORPLAN_START := $(REVB_START)
+REVB_STAGE_SCRIPTS := flow/revb_stage.tcl flow/revb_settings.tcl
+PLACE_STAGE := flow/revb_stage.tcl
+PLACE_SCRIPTS += $(REVB_STAGE_SCRIPTS) flow/reset_tree.tcl
+BACKEND_STAGE := flow/revb_stage.tcl
+BACKEND_STAGE_SCRIPTS := $(REVB_STAGE_SCRIPTS)
 endif
 
 # Revision B at 140 MHz
 # The grade is revision B's function with the patches of eco/revb_140 after revision B's, laid out from
 # revision A's final database as revision B is, under its own constraints. Its make targets run this
-# Makefile with REVISION=b140.
+# Makefile with REVISION=b140. Its stage wrapper takes revision B's and adds the grade's settings after
+# revision B's.
 REVB140_BUILD := build/revb140
 ifeq ($(REVISION),b140)
 DESIGN := design_revb_140.json
@@ -46,8 +53,11 @@ SDC_func := constraints/arundo_revb_140_func.sdc
 SDC_shift := constraints/arundo_revb_140_shift.sdc
 SDC_capture := constraints/arundo_revb_140_capture.sdc
 FLOW_SDC := $(SDC_func)
+REVB140_STAGE_SCRIPTS := flow/revb_140_stage.tcl flow/revb_140_settings.tcl tools/repair_options.tcl
+PLACE_STAGE := flow/revb_140_stage.tcl
+PLACE_SCRIPTS += $(REVB140_STAGE_SCRIPTS)
 BACKEND_STAGE := flow/revb_140_stage.tcl
-BACKEND_STAGE_SCRIPTS := flow/revb_140_stage.tcl flow/revb_140_settings.tcl tools/repair_options.tcl
+BACKEND_STAGE_SCRIPTS += $(REVB140_STAGE_SCRIPTS)
 endif
 
 # Revision A1

@@ -123,6 +123,43 @@ ahead of the registers at the slow corner (see *SRAM timing* below). Their
 ``A_DOUT`` capture flops stay on the normal tree, within about 50 um of the
 pins. Port budgets count from the mean clock arrival at the registers.
 
+Reset trees
+-----------
+
+Revision B buffers each synchronized reset as a balanced tree before the
+placement's first repair. Left to repair, the core reset became a chain up
+to 32 buffers deep, and its last register saw the release 5.8 ns after the
+``scan_mode`` bypass. The tree groups the registers by location, at most
+eight to a buffer and within 600 um, and then groups the buffers the same way
+level by level. The spine parts the core, so the south and the north band
+each get a subtree of their own. A buffer beside the bypass drives a trunk of
+buffers round the nearer end of the spine to each band's root, and every
+register is the same number of buffers from the bypass. In shift and capture
+the reset ports reach the registers through the same trees.
+
+The buffers are sized for 0.15 ns of slew at every load, far inside the data
+slew limit, and repair leaves them alone afterwards. With 0.3 ns, repair's
+check for crosstalk that could pull a reset net low found tree nets at risk.
+
+.. list-table:: Revision B's reset trees after the clock tree, slow corner
+   :header-rows: 1
+
+   * - reset
+     - registers
+     - buffers
+     - buffers to each register
+     - bypass to register
+   * - core
+     - 6,807
+     - 1,007
+     - 10
+     - 2.20 to 2.62 ns
+   * - link
+     - 92
+     - 19
+     - 5
+     - 0.92 to 1.34 ns
+
 Power grid
 ----------
 
