@@ -154,6 +154,21 @@ proc route_length {route} {
     return $length
 }
 
+# A stage within reach of a corner of its route goes on the corner, so that the wires on both sides of it run
+# straight. A wire that turned between two stages was free to turn anywhere, and one took the trunk through the
+# 7 um gap between the rows of the spine to its east end, where that gcell was a track over capacity.
+proc snapped_distance {route distance reach} {
+    set along 0
+    for {set i 2} {$i < [llength $route] - 2} {incr i 2} {
+        lassign [lrange $route $i-2 $i+1] x1 y1 x2 y2
+        incr along [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+        if {abs($along - $distance) <= $reach} {
+            return $along
+        }
+    }
+    return $distance
+}
+
 # The point at a distance along a route
 proc route_point {route distance} {
     for {set i 2} {$i < [llength $route]} {incr i 2} {
@@ -228,7 +243,8 @@ proc build_reset_tree {net} {
 
     # Trunks
     # The reset's driver is a small cell, so a top buffer beside it drives a trunk to each band's root. The
-    # trunks take the same number of buffers, spread evenly along each, so that no stage is longer than the
+    # trunks take the same number of buffers, spread evenly along each and moved onto a corner within half a
+    # span of them, so that no stage is much longer than the
     # span.
     lassign [centre_of [[net_driver $net] getInst]] driver_x driver_y
     set routes [dict map {band points} $bands {
@@ -242,7 +258,8 @@ proc build_reset_tree {net} {
         set load [lindex [dict get $bands $band] 0]
         set length [route_length $route]
         for {set stage [expr {$stages - 1}]} {$stage >= 1} {incr stage -1} {
-            lassign [route_point $route [expr {round(double($length) * $stage / $stages)}]] x y
+            lassign [route_point $route [snapped_distance $route [expr {round(double($length) * $stage / $stages)}] \
+                [expr {$span / 2}]]] x y
             set buffer [put_tree_buffer ${label}_tree_trunk_${band}_$stage [list $load] $x $y]
             lappend buffers $buffer
             set load [list $x $y [$buffer findITerm A]]

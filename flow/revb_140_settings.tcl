@@ -5,8 +5,11 @@
 # repair buffers of the faster clock, and they ended a track over capacity in one to three gcells: north-south
 # past the spine's east end (R57, R58, R60) and east-west in the fit engine's south box and under the
 # spine's south edge (R57, R59, R60, R61). Metal3, Metal4 and Metal5 hold no cell pins, and Metal5 none at all
-# inside the core, so the grade keeps a smaller reserve on them, and Metal2 keeps its third for pin access.
-set layer_adjustments {Metal2 0.3 Metal3 0.1 Metal4 0.0 Metal5 0.0}
+# inside the core, so the grade keeps a smaller reserve on them. With the edge unit's holds and the reset
+# trees, the gcell beside the spine's east end at y 756 um, which the corner of u_grb1 half covers, was still a
+# track over (capacity 11) with Metal2's reserve at 0.3, and none at 0.25, which Metal2 keeps for pin access.
+# Revision A's reserves on Metal3 to Metal5 therefore do not come back.
+set layer_adjustments {Metal2 0.25 Metal3 0.1 Metal4 0.0 Metal5 0.0}
 
 # The hold repair on the global routes of the faster clock adds about twice revision B's buffers, and with
 # the routes made again it took the worst setup slack from +0.12 ns to -0.43 ns (R58). A second repair of

@@ -11,8 +11,11 @@ set reset_tree_max_span 600
 set reset_tree_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # Global-route reserves
-# With the edge unit's holds and the reset trees, revision A's reserves left three places overflowed by one
-# horizontal track at the global route, in the channel between the line buffers and the fit engine (x 1100
-# to 1230 um, y 530 to 600 um), where the fit engine's sight chain and the row window's words cross. Metal3,
-# one of the two horizontal layers, keeps a smaller reserve, as the grade's does.
-set layer_adjustments {Metal2 0.3 Metal3 0.1 Metal4 0.05 Metal5 0.1}
+# With the edge unit's holds and the reset trees, revision A's reserves left one to three gcells a track over
+# capacity at the global route, east-west in the channel between the line buffers and the fit engine (x 1100
+# to 1230 um, y 470 to 600 um) and north-south in the gcell beside the spine's east end at y 756 um, which
+# the corner of u_grb1 half covers. Trials that took the reserve off one layer at a time only moved the
+# overflow from one of these places to the other. Revision B therefore takes the grade's reserves, which
+# left the grade no congested place with about 1,300 more cells: less on Metal3 to Metal5, which hold no
+# cell pins, and a quarter of Metal2.
+set layer_adjustments {Metal2 0.25 Metal3 0.1 Metal4 0.0 Metal5 0.0}
