@@ -78,7 +78,7 @@ clock pins are given apart, since they are clocked early on purpose.
      - 0.316
      - 0.046
 
-.. list-table:: Insertion delay and skew, ns, revision B (layout R50)
+.. list-table:: Insertion delay and skew, ns, revision B (layout R69, release 1.4)
    :header-rows: 1
 
    * - corner
@@ -90,31 +90,31 @@ clock pins are given apart, since they are clocked early on purpose.
      - ``clk_link`` mean
      - skew
    * - slow
-     - 2.195
-     - 2.062
-     - 2.351
-     - 0.288
-     - 1.430
-     - 0.892
-     - 0.140
+     - 2.402
+     - 2.312
+     - 2.608
+     - 0.296
+     - 1.595
+     - 0.750
+     - 0.095
    * - typical
-     - 1.410
-     - 1.323
-     - 1.497
-     - 0.175
-     - 0.917
-     - 0.563
-     - 0.082
+     - 1.525
+     - 1.461
+     - 1.665
+     - 0.204
+     - 1.019
+     - 0.475
+     - 0.067
    * - fast
-     - 0.962
-     - 0.905
-     - 1.020
-     - 0.115
-     - 0.628
-     - 0.379
-     - 0.051
+     - 1.031
+     - 0.975
+     - 1.135
+     - 0.161
+     - 0.695
+     - 0.319
+     - 0.047
 
-.. list-table:: Insertion delay and skew, ns, revision B at 140 MHz (layout R62)
+.. list-table:: Insertion delay and skew, ns, revision B at 140 MHz (layout R70, release 1.4)
    :header-rows: 1
 
    * - corner
@@ -126,38 +126,40 @@ clock pins are given apart, since they are clocked early on purpose.
      - ``clk_link`` mean
      - skew
    * - slow
-     - 2.294
-     - 2.166
-     - 2.466
-     - 0.300
-     - 1.482
-     - 0.748
-     - 0.089
+     - 2.328
+     - 2.155
+     - 2.511
+     - 0.356
+     - 1.518
+     - 0.953
+     - 0.131
    * - typical
-     - 1.470
-     - 1.387
-     - 1.571
-     - 0.184
+     - 1.456
+     - 1.354
+     - 1.568
+     - 0.215
+     - 0.946
+     - 0.600
+     - 0.077
+   * - fast
      - 0.961
-     - 0.476
-     - 0.058
-   * - fast
-     - 1.007
-     - 0.952
-     - 1.063
-     - 0.111
-     - 0.669
-     - 0.320
-     - 0.048
+     - 0.905
+     - 1.033
+     - 0.128
+     - 0.623
+     - 0.402
+     - 0.047
 
 ``clk_core`` reaches 13,800 register clock pins in revision A, 109 of them
-spare flops, 14,642 in revision B and 14,680 in the grade, and ``clk_link``
+spare flops, 14,642 in revision B and 14,679 in the grade, and ``clk_link``
 625 in each.
 Revision A1 keeps revision A's trees, and its figures differ from revision
-A's by 2 ps at most (``make REVISION=a1 clock-report``). Revision B's
-``clk_core`` tree is 0.41 ns faster at the slow corner and the grade's 0.10 ns
-slower than revision B's, so a chip should balance to the revision that it
-places.
+A's by 2 ps at most (``make REVISION=a1 clock-report``). From release 1.4 on,
+revision B and the grade carry the clock gates of the edge pipeline and their
+own reset trees. Revision B's ``clk_core`` tree is 0.20 ns faster than
+revision A's at the slow corner and the grade's 0.07 ns faster than revision
+B's, so a chip should balance to the revision that it places. The figures of
+revision B and the grade at release 1.3 (layouts R50 and R62) no longer apply.
 
 Constraints
 ===========
