@@ -35,6 +35,7 @@ FLOP = re.compile(r"^sg13g2_s?df")
 CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp_\d+$")
 MACRO = re.compile(r"^RM_")
 CLOCK_NAME = re.compile(r"^(clkbuf|clkload|clkinv|early_)")
+RESET_TREE_NAME = re.compile(r"^\w+_reset_tree_\w+$")
 REPAIR_NAME = re.compile(
     r"^(_\d+_|(rebuffer|wire|fanout|load_slew|hold|remap|split|max_cap|max_length|port_buffer|input|output)\d+"
     r"|scan_enable_\w+)$")
@@ -48,6 +49,7 @@ TAP_ROW = "tap cells"
 PORTS_ROW = "ports"
 SPARE_ROW = "spares"
 TIE_ROW = "tie cells"
+RESET_TREE_ROW = "reset trees"
 
 
 def fail(message):
@@ -289,6 +291,8 @@ class Attribution:
             return self.unit_of(name)
         if REPAIR_NAME.match(name):
             return None
+        if RESET_TREE_NAME.match(name):
+            return RESET_TREE_ROW
         fail(f"cannot attribute instance {name} ({cell})")
 
     def unit_of(self, name):
@@ -598,7 +602,8 @@ def main():
           f"{sum(attribution.methods.values())} cells, {attribution.methods['forward']} went by their "
           f"forward cone, {attribution.methods['backward']} by their backward cone and "
           f"{attribution.methods['ports']} to the ports. The clock tree rows hold the clock buffers and "
-          "the clock gates outside the units, each by the clock port that it traces back to.")
+          "the clock gates outside the units, each by the clock port that it traces back to. The reset trees row "
+          "holds the buffers of the balanced reset trees, where the layout has them.")
 
     # Registers by clock activity
     flops = [name for name, cell in netlist.cells.items() if FLOP.match(cell)]
