@@ -9,20 +9,25 @@
      input  logic        allowed,
      input  logic [15:0] threshold,
      input  logic [15:0] minus,
-@@ -29,46 +31,105 @@
+@@ -29,46 +31,107 @@
    assign peak = allowed & ($signed(centre) > $signed(threshold)) & (rise_minus > 0) & (rise_plus >= 0);
  
    // Stage 0 holds the terms, and stages 1 to 5 find one quotient bit each, most significant first.
+-  logic        stage_candidate [STEPS + 1];
+-  logic        stage_negative [STEPS + 1];
+-  logic [16:0] stage_remainder [STEPS + 1];
+-  logic [16:0] stage_divisor [STEPS + 1];
 +  // A stage's data loads only behind a candidate, so the dividers stay still between maxima. The candidate
 +  // bits themselves load on every cycle of the pipeline.
-   logic        stage_candidate [STEPS + 1];
-   logic        stage_negative [STEPS + 1];
-   logic [16:0] stage_remainder [STEPS + 1];
-   logic [16:0] stage_divisor [STEPS + 1];
++  // Packed, because the stages load on clocks of their own: an unpacked array written from several clocks
++  // reads as a memory with several write clocks in the equivalence tools.
++  logic [STEPS:0]       stage_candidate;
++  logic [STEPS:0]       stage_negative;
++  logic [STEPS:0][16:0] stage_remainder;
++  logic [STEPS:0][16:0] stage_divisor;
 +  logic        pipe_clk;
 +  logic        terms_clk;
- 
--  always_ff @(posedge clk) begin
++
 +  // Every gate here hangs off the core clock, with the pipeline's advance in its enable, and none off
 +  // another gate's output.
 +  clock_gate u_pipe_gate (
@@ -38,7 +43,8 @@
 +      .test_enable(scan_en),
 +      .gated_clk(terms_clk)
 +  );
-+
+ 
+-  always_ff @(posedge clk) begin
 +  always_ff @(posedge pipe_clk) begin
      stage_candidate[0] <= peak;
 +  end
@@ -77,15 +83,15 @@
      assign difference = {1'b0, stage_remainder[i-1], 1'b0} - {2'b0, stage_divisor[i-1]};
      assign fits = ~difference[18];
 +    assign remainder = fits ? difference[16:0] : {stage_remainder[i-1][15:0], 1'b0};
-+
+ 
+-    always_ff @(posedge clk) begin
 +    clock_gate u_step_gate (
 +        .clk(clk),
 +        .enable(advance & stage_candidate[i-1]),
 +        .test_enable(scan_en),
 +        .gated_clk(step_clk)
 +    );
- 
--    always_ff @(posedge clk) begin
++
 +    always_ff @(posedge pipe_clk) begin
        stage_candidate[i] <= stage_candidate[i-1];
 +    end
@@ -120,7 +126,7 @@
    end
  
    // Rounding, half away from zero
-@@ -78,10 +139,30 @@
+@@ -78,10 +141,30 @@
    assign half_test = {1'b0, stage_remainder[STEPS], 1'b0} - {2'b0, stage_divisor[STEPS]};
    assign round_up = ~half_test[18];
  
@@ -282,7 +288,22 @@
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        coordinate_even <= 1'b0;
-@@ -518,11 +591,25 @@
+@@ -508,9 +581,11 @@
+   assign keep_even = coordinate_even & ~(same_scan & odd_first);
+   assign keep_odd = coordinate_odd & ~(same_scan & ~odd_first) & ~clash;
+ 
+-  logic [8:0]  route_address [2];
+-  logic [17:0] route_a [2];
+-  logic [17:0] route_b [2];
++  // Packed, because each parity's arrival loads on a clock of its own: an unpacked array written from two
++  // clocks reads as a memory with two write clocks in the equivalence tools.
++  logic [1:0][8:0]  route_address;
++  logic [1:0][17:0] route_a;
++  logic [1:0][17:0] route_b;
+   logic [1:0]  even_here;
+   logic [1:0]  odd_here;
+ 
+@@ -518,11 +593,25 @@
      assign even_here[parity] = keep_even & (even_scan[0] == 1'(parity));
      assign odd_here[parity] = keep_odd & (odd_scan[0] == 1'(parity));
  
