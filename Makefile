@@ -351,11 +351,13 @@ signoff:
 	status=0; for revision in reva reva1 revb revb140; do $(MAKE) signoff-$$revision || status=1; done; \
 		$(MAKE) release-hashes || status=1; exit $$status
 
-# Revisions A, A1 and B as released in 1.2, from the content hashes of their layouts and views
+# Revisions A and A1 as released in 1.2, from the content hashes of their layouts and views, and the hashes of
+# revision B and the grade, which release 1.4 changed, as runs/release_1_4_hashes.txt records them
 .PHONY: release-hashes
 
 release-hashes:
-	$(MERGE_PYTHON) flow/release_hashes.py build --revisions A A1 B --against runs/release_1_2_hashes.txt
+	$(MERGE_PYTHON) flow/release_hashes.py build --revisions A A1 --against runs/release_1_2_hashes.txt
+	$(MERGE_PYTHON) flow/release_hashes.py build --revisions B "B at 140 MHz" --against runs/release_1_4_hashes.txt
 
 signoff-reva: gds handoff-views
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/arundo || status=1; \
