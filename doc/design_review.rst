@@ -403,9 +403,11 @@ the results.
        TM2.c's open row says that the rule is the chip's. The release run
        itself still leaves the density rules out, so the gate holds only
        through ``make signoff``.
-     - each level's density run, with TM2.c its only failing item (release
-       1.4 runs); ``make density-gate-fails``, whose copy of revision A's GDS
-       without the Metal5 fill of one window must fail on M5Fil.h
+     - each level's density run, with TM2.c its only failing item (R72,
+       R76, R78; revision A1's, R74, stopped: see *Release runs* in
+       ``runs/r69_release_1_4.rst``); ``make density-gate-fails``, whose copy
+       of revision A's GDS without the Metal5 fill of one window fails on
+       M5Fil.h
    * - E2
      - Power settings of the layout in scripts that every revision reads
        change revision A's layout and views as well.
@@ -413,20 +415,31 @@ the results.
      - Every power setting of the layout lives in revision B's own stage
        wrapper and in the grade's. Revisions A and A1 are compared with
        release 1.2 by content.
-     - ``make signoff``'s ``release-hashes`` (release 1.4 runs)
+     - ``flow/revb_stage.tcl`` and the grade's wrapper hold every setting
+       of release 1.4 (reset trees, reserves), and revision A's stage
+       scripts are unchanged; ``make release-hashes`` after the release
+       runs: 16 of 16 files of revisions A and A1 as in release 1.2
    * - E3
      - An operand hold brought over from the sweep, formed away from the
        slot copies, reopens the grade's worst class, the operand select.
      - high
-     - In the grade any operand hold is formed beside each consumer from its
-       own slot copy, and the slot copies patch is rebased.
-     - the grade's worst slack on the operand-select class against +0.1 ns
-       (release 1.4 runs)
+     - No operand hold was made: the fit engine drew 1.6 mW of revision B's
+       56.8 mW (``runs/power_revb_before.rst``), so the power patch leaves
+       the fit engine alone, and the slot copies patch applies after it
+       unchanged.
+     - the grade's worst setup slack, at the edge bank and not in the fit
+       engine, above +0.1 ns in sign-off's record run of R70 and its release
+       run (R77)
    * - E4
      - "No output changes" was asserted, not shown.
      - medium
-     - Valid bits and their clears take no new enable. Equivalence proofs
-       against revision B's RTL cover the parts whose registers match, and
-       assertions show that a held value is never used.
-     - the equivalence proofs, and the assertions in the testbench runs
-       (release 1.4 runs)
+     - Valid bits and their clears take no new enable. The patch changes
+       the edge unit's two files alone, so every other file is revision B's
+       released RTL; the held registers hold other values between points, so
+       no proof against the released RTL was made for them. Assertions show
+       that a held value is never used, and the outputs are compared with
+       the released RTL on every cycle.
+     - the ``held_*`` assertions in every run of the locked bench on the RTL
+       (sign-off's bench, release runs R75 and R77); ``make revb-held-fail``;
+       ``make revb-outputs`` on the RTL and the final netlist; sign-off's
+       ``rtl`` check, netlist against the patched RTL

@@ -90,29 +90,29 @@ clock pins are given apart, since they are clocked early on purpose.
      - ``clk_link`` mean
      - skew
    * - slow
-     - 2.402
-     - 2.312
-     - 2.608
-     - 0.296
-     - 1.595
-     - 0.750
-     - 0.095
+     - 2.230
+     - 2.087
+     - 2.516
+     - 0.430
+     - 1.397
+     - 0.762
+     - 0.086
    * - typical
-     - 1.525
-     - 1.461
-     - 1.665
-     - 0.204
-     - 1.019
-     - 0.475
-     - 0.067
+     - 1.447
+     - 1.360
+     - 1.618
+     - 0.258
+     - 0.927
+     - 0.490
+     - 0.072
    * - fast
-     - 1.031
-     - 0.975
-     - 1.135
-     - 0.161
-     - 0.695
-     - 0.319
-     - 0.047
+     - 0.996
+     - 0.935
+     - 1.101
+     - 0.166
+     - 0.655
+     - 0.335
+     - 0.061
 
 .. list-table:: Insertion delay and skew, ns, revision B at 140 MHz (layout R70, release 1.4)
    :header-rows: 1
@@ -126,29 +126,29 @@ clock pins are given apart, since they are clocked early on purpose.
      - ``clk_link`` mean
      - skew
    * - slow
-     - 2.328
-     - 2.155
-     - 2.511
-     - 0.356
-     - 1.518
-     - 0.953
-     - 0.131
+     - 2.220
+     - 2.123
+     - 2.363
+     - 0.240
+     - 1.417
+     - 0.796
+     - 0.090
    * - typical
-     - 1.456
-     - 1.354
-     - 1.568
-     - 0.215
-     - 0.946
-     - 0.600
-     - 0.077
+     - 1.403
+     - 1.348
+     - 1.507
+     - 0.159
+     - 0.899
+     - 0.502
+     - 0.049
    * - fast
-     - 0.961
-     - 0.905
-     - 1.033
-     - 0.128
-     - 0.623
-     - 0.402
-     - 0.047
+     - 0.937
+     - 0.899
+     - 1.011
+     - 0.112
+     - 0.604
+     - 0.338
+     - 0.029
 
 ``clk_core`` reaches 13,800 register clock pins in revision A, 109 of them
 spare flops, 14,642 in revision B and 14,679 in the grade, and ``clk_link``
@@ -156,8 +156,8 @@ spare flops, 14,642 in revision B and 14,679 in the grade, and ``clk_link``
 Revision A1 keeps revision A's trees, and its figures differ from revision
 A's by 2 ps at most (``make REVISION=a1 clock-report``). From release 1.4 on,
 revision B and the grade carry the clock gates of the edge pipeline and their
-own reset trees. Revision B's ``clk_core`` tree is 0.20 ns faster than
-revision A's at the slow corner and the grade's 0.07 ns faster than revision
+own reset trees. Revision B's ``clk_core`` tree is 0.38 ns faster than
+revision A's at the slow corner and the grade's 0.01 ns faster than revision
 B's, so a chip should balance to the revision that it places. The figures of
 revision B and the grade at release 1.3 (layouts R50 and R62) no longer apply.
 

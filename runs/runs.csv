@@ -66,3 +66,13 @@ R65,R50 from the same checkout: revision B's release 1.3 run; SIGNOFF FAIL on dr
 R66,R62 from the same checkout pulled to db0df91: the grade's release 1.3 run; SIGNOFF FAIL on drc TM2.c alone (open),GDS,0.151,0.000,0.103 (fast),,0,1719169,r56_revb_140.rst
 R67,revision B with eco/revb_power/edge_holds.patch: experiment at 4 threads; workload power 45.82 mW (R50 56.83),final DEF (sign-off power only),0.396,0.000,0.084 (fast),8 congested at global route,0,1680474,r67_power_recovery.rst
 R68,the grade with eco/revb_power/edge_holds.patch: experiment at 4 threads; workload power 53.46 mW (R62 64.93),final DEF (sign-off power only),0.410,0.000,0.093 (fast),0 congested at global route,0,1721563,r67_power_recovery.rst
+R69,revision B with eco/revision_b_power.patch (packed arrays) and the reset trees on the grade's reserves: release 1.4's layout,GDS,0.980,0.000,0.093 (fast),0 congested at global route,0,1706173,r69_release_1_4.rst
+R70,the grade on the same patch and trees with Metal2's reserve at 0.25: release 1.4's layout,GDS,0.306,0.000,0.098 (fast),0 congested at global route,0,1715956,r69_release_1_4.rst
+R71,R49 from a clean clone of c9d3758: revision A's release 1.4 run; SIGNOFF PASS,GDS,0.673,0.000,0.098 (fast),,0,1589278,r69_release_1_4.rst
+R72,R49 in the same clone: revision A's density run; drc failed on TM2.c alone (open) and record lacked the level's density row; SIGNOFF FAIL,GDS,0.673,0.000,0.098 (fast),,0,1589278,r69_release_1_4.rst
+R73,R51 in the same clone: revision A1's release 1.4 run; SIGNOFF PASS,GDS,0.670,0.000,0.098 (fast),,0,1589278,r69_release_1_4.rst
+R74,R51 in the same clone: revision A1's density run; stopped before drc for the missing record row,GDS,0.670,0.000,0.098 (fast),,0,1589278,r69_release_1_4.rst
+R75,R69 in the same clone pulled to 7f6d5dd: revision B's release 1.4 run; SIGNOFF PASS,GDS,0.980,0.000,0.093 (fast),0 congested at global route,0,1706173,r69_release_1_4.rst
+R76,R69 in the same clone: revision B's density run; running when the release was landed,GDS,0.980,0.000,0.093 (fast),0 congested at global route,0,1706173,r69_release_1_4.rst
+R77,R70 in the same clone: the grade's release 1.4 run; SIGNOFF PASS,GDS,0.306,0.000,0.098 (fast),0 congested at global route,0,1715956,r69_release_1_4.rst
+R78,R70: the grade's density run; not run in release 1.4,,,,,,,,r69_release_1_4.rst
