@@ -319,7 +319,16 @@ revb140-early-synth: revb140-sources
 	$(REVB140_MAKE) early-synth
 
 revb140-own-checks: revb140-sources
-	$(REVB140_MAKE) -k own-checks own-eco-checks
+	$(REVB140_MAKE) -k own-checks own-eco-checks own-slot-copies
+
+# Copies of the slot register against slot_hot on the grade's RTL, and on a copy with one bit stuck
+.PHONY: revb140-slot-copies revb140-slot-copies-fail
+
+revb140-slot-copies: revb140-sources
+	$(REVB140_MAKE) -k own-slot-copies
+
+revb140-slot-copies-fail: revb140-sources
+	$(REVB140_MAKE) own-slot-copies-fail
 
 # Sign-off's checks of the design files and the testbench, mutants, and coverage from RTL freeze on
 SIGNOFF_FUNCTION := lock,design,bench,mutants,coverage
@@ -407,7 +416,8 @@ density-gate-fails:
 # Revision A's function checks, mutants included, take the longest, so they run beside the rest, with fewer
 # jobs than a layout's eight threads.
 CI_CHECKS := reva1-bench revb-bench revb140-bench bench-sim reva1-bench-sim check-flow revb140-early-synth \
-	own-eco-checks-fail slack-table-fails own-topmetal2-fail own-base-layers-fail own-spares-fail revb-outputs-fail revb-held-fail
+	own-eco-checks-fail slack-table-fails own-topmetal2-fail own-base-layers-fail own-spares-fail revb-outputs-fail revb-held-fail \
+	revb140-slot-copies revb140-slot-copies-fail
 
 .PHONY: ci ci-function ci-checks
 

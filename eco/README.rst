@@ -387,3 +387,19 @@ register beside each multiplier's operand select and each accumulator load
 it with ``slot_hot``. Each copy holds only the slots that its consumer reads
 (*Slot copies* in the specification). The grade takes revision B's
 testbench and cases unchanged.
+
+``make revb140-slot-copies`` runs the grade's workload, framing and
+saturation runs in the simulator on its RTL with
+``tests/bind/slot_copies.sv`` bound into the sweep and the pass. It compares
+each of the 14 copies with the slots of ``slot_hot`` that it holds at every
+falling edge out of reset, and fails on a copy whose width differs from its
+bounds. ``make revb140-slot-copies-fail`` applies
+``tests/cases/own/slot_copy_stuck.patch``, which holds bit 0 of the pass's
+first operand-select copy at 1, as sign-off's surviving mutant 17 of the
+grade does at release 1.4. The workload's outputs still pass on that copy,
+because the operands then change only in cycles when no slot that the
+multiplier serves is hot, and no consumer takes that product; the
+comparison fails. Sign-off's mutants run on a flattened copy of the RTL,
+in which the bind file finds neither the sweep nor the pass, so this check
+does not count in sign-off's mutant figures. Continuous integration runs
+both.

@@ -290,3 +290,46 @@ own-outputs-fail: $(OUTPUT_REFERENCE)/files.f
 	@printf '%s\n' $(SIM_SRAM_MODELS) $(SIM_CELL_MODELS) $(patsubst %/link_if.sv,$(OWN_BUILD)/bad/link_if.sv,$(RTL_FILES)) \
 		$$(cat $<) $(OUTPUT_BIND) $(BENCH_FILES) > $(OWN_BUILD)/bad/outputs_files.f
 	$(call own_check_fails,outputs as revision B,$(OWN_BUILD)/bad/outputs.log,$(call RTL_SIMULATION,$(OWN_BUILD)/bad/outputs_files.f,arundo_tb,$(call output_args,$(OUTPUT_FAULT_RUN))),OUTPUT DIFFERS.*m_res_tdata,1)
+
+# Copies of the grade's slot register
+# The grade's bench runs on its RTL with tests/bind/slot_copies.sv bound into the sweep and the pass, which
+# compares every copy of slot_hot with the slots that it holds at each falling edge out of reset, as the
+# specification's table of copies has it. The bad input holds bit 0 of the pass's first operand-select copy
+# at 1, as sign-off's surviving mutant 17 of the grade does: its operands then change only in cycles whose
+# product no consumer takes, so the bench's outputs pass and the comparison alone must fail.
+SLOT_COPY_BIND := tests/bind/slot_copies.sv
+SLOT_COPY_RUNS := workload framing saturation
+SLOT_COPY_FAULT_RUN := workload
+SLOT_COPY_PERIOD = +period_ns=$(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["clocks"][0]["period_ns"])')
+slot_copy_args = $(shell python3 -c 'import json; print(next(args for args in json.load(open("$(DESIGN)"))["bench"]["plusargs"] \
+	if args.split()[0] == "+test=$(1)"))') $(SLOT_COPY_PERIOD)
+
+.PHONY: own-slot-copies own-slot-copies-fail
+
+own-slot-copies: $(addprefix own-slot-copies-,$(SLOT_COPY_RUNS))
+
+$(OWN_BUILD)/slot_copies/files.f: FORCE
+	$(call own_inputs,slot copies,$(RTL_FILES) $(BENCH_FILES) $(SLOT_COPY_BIND))
+	@mkdir -p $(@D)
+	@printf '%s\n' $(SIM_SRAM_MODELS) $(SIM_CELL_MODELS) $(RTL_FILES) $(SLOT_COPY_BIND) $(BENCH_FILES) > $@
+
+# Each run must end with the bench's pass and 14 passing copies, and print no difference.
+own-slot-copies-%: $(OWN_BUILD)/slot_copies/files.f
+	@status=0; timeout $(OWN_TIMEOUT) $(call RTL_SIMULATION,$<,arundo_tb,$(call slot_copy_args,$*)) \
+		> $(OWN_BUILD)/slot_copies/$*.log 2>&1 || status=$$?; \
+	passed=$$(grep -c '^SLOT COPY PASS' $(OWN_BUILD)/slot_copies/$*.log); \
+	grep -E '^SLOT COPY (FAIL|WIDTH|DIFFERS)|^BENCH (PASS|FAIL)' $(OWN_BUILD)/slot_copies/$*.log | head -5; \
+	if test $$status -eq 0 && test $$passed -eq 14 && grep -q '^BENCH PASS' $(OWN_BUILD)/slot_copies/$*.log \
+		&& ! grep -q -E '^SLOT COPY (FAIL|WIDTH|DIFFERS)|BENCH FAIL' $(OWN_BUILD)/slot_copies/$*.log; then \
+		echo "slot copies, $*: PASS, 14 copies equal to slot_hot"; \
+	else echo "slot copies, $*: FAIL, exit $$status, $$passed of 14 copies passed, log $(OWN_BUILD)/slot_copies/$*.log"; exit 1; fi
+
+own-slot-copies-fail:
+	$(call own_inputs,slot copies,$(filter %/fit_pass.sv,$(RTL_FILES)) $(BENCH_FILES) $(SLOT_COPY_BIND))
+	@mkdir -p $(OWN_BUILD)/bad
+	@patch -s -o - $(filter %/fit_pass.sv,$(RTL_FILES)) $(OWN_CASES)/slot_copy_stuck.patch > $(OWN_BUILD)/bad/fit_pass.sv
+	@printf '%s\n' $(SIM_SRAM_MODELS) $(SIM_CELL_MODELS) $(patsubst %/fit_pass.sv,$(OWN_BUILD)/bad/fit_pass.sv,$(RTL_FILES)) \
+		$(SLOT_COPY_BIND) $(BENCH_FILES) > $(OWN_BUILD)/bad/slot_copies_files.f
+	$(call own_check_fails,slot copies,$(OWN_BUILD)/bad/slot_copies.log,$(call RTL_SIMULATION,$(OWN_BUILD)/bad/slot_copies_files.f,arundo_tb,$(call slot_copy_args,$(SLOT_COPY_FAULT_RUN))),SLOT COPY DIFFERS.*u_pass\.g_operand_slot\[0\],1)
+	@grep -q '^BENCH PASS' $(OWN_BUILD)/bad/slot_copies.log && echo "slot copies: the bench's outputs passed on the bad input" \
+		|| echo "slot copies: the bench's outputs failed on the bad input as well"
