@@ -165,3 +165,38 @@ run fits only one frame, which converges and so ends with a bank sweep.
 Catching mutant 8 or mutant 0 in the main bench would take one more fitted
 frame, about 7 seconds, which would leave no margin under the 40 seconds
 when the machine is loaded.
+
+The grade's survivors at release 1.4
+====================================
+
+Sign-off's mutation check on the grade's sources of commit ``3d85ca4``
+(``--only design,bench,mutants``, outside a release, so that the extra
+bench counts as well) drew the same mutant 17 as release run R77 and
+caught 26 of 30 with the main bench alone and 18 of 20 in control logic.
+Two mutants survived both benches:
+
+======  ==========================================================================
+mutant  survivor
+======  ==========================================================================
+17      ``fit_pass.sv``: bit 0 of the first operand select's slot copy
+        (``u_pass.g_operand_slot[0].operand_slot_hot[0]``) stuck at 1
+21      ``fit_chain.sv``: the sweep's chain of upper-half flags without reset,
+        revision A's mutant 19 (see above)
+======  ==========================================================================
+
+Mutant 17 changes the first multiplier's operands only in cycles in which
+none of the slots that it serves is hot: the copy's bit 0 belongs to the
+lowest product in the multiplier's loop, which every later hot slot
+overrides, so in every slot that a consumer takes the same operands are
+selected as before. The product of the other cycles is taken by no
+consumer, and no run of either bench shows the mutant at a port.
+
+Its test is ``make revb140-slot-copies``, which binds a comparison of each
+of the grade's 14 slot copies with ``slot_hot`` into the sweep and the
+pass and runs the workload, framing and saturation runs on the grade's RTL
+in the simulator. On ``tests/cases/own/slot_copy_stuck.patch``, which holds
+that bit at 1 as the mutant does, the workload's outputs pass and the
+comparison fails (``make revb140-slot-copies-fail``). Sign-off's mutants run
+on a flattened copy of the RTL, in which the bind file finds neither the
+sweep nor the pass, so the test does not enter sign-off's figure, which
+stays at 26 of 30.
