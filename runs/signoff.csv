@@ -56,6 +56,7 @@ arundo_reva1_density,core_area_um2,3.62293e+06
 arundo_reva1_density,die_area_um2,3.70834e+06
 arundo_reva1_density,excepted_endpoints,28323
 arundo_reva1_density,exceptions,12
+arundo_reva1_density,final_utilization_pct,61.096
 arundo_reva1_density,hold_slack_ns,0.099902
 arundo_reva1_density,max_delays_ns,48.333
 arundo_reva1_density,period_ns,8.333
@@ -122,6 +123,7 @@ arundo_revb_density,core_area_um2,3.62293e+06
 arundo_revb_density,die_area_um2,3.70834e+06
 arundo_revb_density,excepted_endpoints,31707
 arundo_revb_density,exceptions,12
+arundo_revb_density,final_utilization_pct,65.5897
 arundo_revb_density,hold_slack_ns,0.083634
 arundo_revb_density,max_delays_ns,48.333
 arundo_revb_density,period_ns,8.333
