@@ -107,6 +107,7 @@ arundo_revb_140_density,core_area_um2,3.62293e+06
 arundo_revb_140_density,die_area_um2,3.70834e+06
 arundo_revb_140_density,excepted_endpoints,31862
 arundo_revb_140_density,exceptions,12
+arundo_revb_140_density,final_utilization_pct,65.9658
 arundo_revb_140_density,hold_slack_ns,0.097198
 arundo_revb_140_density,max_delays_ns,77.142
 arundo_revb_140_density,period_ns,7.142
