@@ -403,11 +403,11 @@ the results.
        TM2.c's open row says that the rule is the chip's. The release run
        itself still leaves the density rules out, so the gate holds only
        through ``make signoff``.
-     - each level's density run, with TM2.c its only failing item (R72,
-       R76, R78; revision A1's, R74, stopped: see *Release runs* in
-       ``runs/r69_release_1_4.rst``); ``make density-gate-fails``, whose copy
-       of revision A's GDS without the Metal5 fill of one window fails on
-       M5Fil.h
+     - each level's density run in release 1.4's ``make signoff``, with
+       TM2.c its only failing item (R80, R84, R86; revision A1's
+       R82 failed on a missing record row as well: see *Release runs* in ``runs/r69_release_1_4.rst``); ``make
+       density-gate-fails``, whose copy of revision A's GDS without the
+       Metal5 fill of one window fails on M5Fil.h (R88)
    * - E2
      - Power settings of the layout in scripts that every revision reads
        change revision A's layout and views as well.
@@ -417,8 +417,9 @@ the results.
        release 1.2 by content.
      - ``flow/revb_stage.tcl`` and the grade's wrapper hold every setting
        of release 1.4 (reset trees, reserves), and revision A's stage
-       scripts are unchanged; ``make release-hashes`` after the release
-       runs: 16 of 16 files of revisions A and A1 as in release 1.2
+       scripts are unchanged; ``make release-hashes`` at the end of
+       release 1.4's ``make signoff`` (after R86): 16 of 16 files of
+       revisions A and A1 as in release 1.2
    * - E3
      - An operand hold brought over from the sweep, formed away from the
        slot copies, reopens the grade's worst class, the operand select.

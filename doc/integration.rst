@@ -531,9 +531,10 @@ The kit's density rules hold the global figures above, and Activ between 25%
 and 65% and Metal1 to Metal5 between 25% and 75% in every window of 800 x 800
 um, stepped by 400 um. Sign-off runs them on each level's filled GDS in a
 density run of its own beside the release run, and a broken density rule
-other than TM2.c fails the block's sign-off. In the density run of release
-1.4, revision A's filled GDS passed every density rule of the kit but TM2.c,
-36 of the deck's 37. On the earlier layouts that the fill was first drawn
+other than TM2.c fails the block's sign-off. In the density runs of release
+1.4 (R80, R82, R84 and R86 in ``runs/runs.csv``), the filled GDS of
+revision A, revision A1, revision B and the grade each passed every density
+rule of the kit but TM2.c. On the earlier layouts that the fill was first drawn
 on, the thinnest window was Metal5 at 25.3% on revision A (25% minimum,
 window 800 to 1600 um by 0 to 800 um, over two of the large SRAMs), so a
 change of the routes there can bring it to its limit. The density rules take
@@ -547,7 +548,7 @@ Left to the chip:
   (3.708 mm²). The chip's TopMetal2 routes and fill must bring the layer to
   its minimum over the block, at least 0.927 mm² of TopMetal2 there. At
   block level TM2.c is open in each density run, and every other density
-  rule must pass on the block's filled GDS, as it does on revision A's.
+  rule must pass on the block's filled GDS, as it does on each level's.
 * The fill's capacitance. The fill is in the GDS only, so the block's
   SPEF and timing models leave it out. In the router's extraction, fill
   in the database (its own density fill, Metal1 to TopMetal1) raised the

@@ -181,6 +181,60 @@ Clock insertion and skew of both levels are in the integration notes, *Clocks an
 Release runs
 ------------
 
+One ``make signoff`` on a clean clone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clean clone of commit ``336d422``, beside the project's other checkouts so that sign-off's lock
+check compared the locked files, ran ``make signoff`` once: revision A built from its RTL to GDS and
+views, then for each level in turn its release run, its density run and its own checks, with revision
+A1, revision B and the grade built from revision A's final database ahead of their runs, and at the end
+``make release-hashes``. Every run was a whole run of sign-off, one at a time.
+
+::
+
+    R79  SIGNOFF PASS arundo: 32 passed; not applicable: frozen, levels
+    R80  SIGNOFF OPEN arundo_density (not signed off): 31 passed; open: drc; not applicable: frozen, levels
+            fail rule/TM2.c: ... [open: the rule is the chip's: ...]
+    R81  SIGNOFF PASS arundo_reva1: 33 passed; not applicable: levels
+    R82  SIGNOFF FAIL arundo_reva1_density (not signed off): 31 passed; failed: record; open: drc; not applicable: levels
+            fail listed: 1 figures are not in runs/signoff.csv (--record writes them): final_utilization_pct
+    R83  SIGNOFF PASS arundo_revb: 33 passed; not applicable: levels
+    R84  SIGNOFF OPEN arundo_revb_density (not signed off): 32 passed; open: drc; not applicable: levels
+    R85  SIGNOFF PASS arundo_revb_140: 33 passed; not applicable: levels
+    R86  SIGNOFF OPEN arundo_revb_140_density (not signed off): 32 passed; open: drc; not applicable: levels
+
+R80 and R82 passed every rule of the density deck but TM2.c. R82 failed on ``record`` as well: the
+density rows of revision A1, revision B and the grade in ``runs/signoff.csv`` lacked the final
+utilization that their levels' goal computes, because those rows were written by record runs that left
+the goal out. Record runs of the placement, macro and goal checks on the clone's layouts
+(``--only placement,macros,goals --record``, which fail on the goals whose bench figures they do not
+measure) wrote the missing figure: 61.096% for revision A1, 65.59% for revision B and 65.97% for the
+grade. The first two rows were committed in ``3e863b2`` (after ``3d85ca4`` and ``08f7b0b``, which add the
+grade's slot copies check and its record) and the clone was pulled to it during revision B's release
+run; the grade's row was committed in ``30cada0`` and pulled during the grade's release run. Each pull
+came before the end of the density run that needed it, whose record check reads the file at its end,
+and changed nothing that a layout or a configuration is built from. From the first pull on, ``make
+signoff`` read the new Makefile, so the grade's own checks include the slot copies check.
+Revision A1's density run was not run again after its row was committed, so it has no SIGNOFF OPEN verdict at 1.4; its drc, like the others', failed on TM2.c alone.
+
+The project's own checks passed after each level's runs: scan shift through every chain, four-state
+reset, layout targets, port clocks, TopMetal2 free, spares, and for revision A1, revision B and the grade
+the grid and pins as revision A's; revision A1's base layers as revision A's; revision B's outputs as
+release 1.3's RTL on six runs each of RTL and netlist; and the grade's 14 slot copies equal to
+``slot_hot`` in three runs. ``make release-hashes`` at the end found revisions A and A1 equal to release
+1.2 (16 of 16 files) and revision B and the grade equal to ``runs/release_1_4_hashes.txt`` (16 of 16).
+``make signoff`` failed for R82 alone, after 309 minutes.
+
+R85 gave coverage of 96.9% of lines and 94.9% of branches and caught 26 of 30 mutants and 18 of 20 in
+control logic, as R77; R83 gave 96.8%, 94.8%, 27 of 30 and 18 of 20, as R75.
+
+R88 ran ``make density-gate-fails`` in the working build at commit ``3d85ca4``: a copy of revision A's
+filled GDS without the Metal5 fill of the window from (0, 0) to (800, 800) um failed M5Fil.h in two
+windows (12.265% in the first) beside the open TM2.c, and ended SIGNOFF FAIL, as the gate must.
+
+First release runs
+~~~~~~~~~~~~~~~~~~
+
 A clean clone of commit ``c9d3758`` ran ``make signoff-reva`` and ``make signoff-reva1``. The same
 clone, pulled to commit ``7f6d5dd``, rebuilt revision B and the grade and ran their release and density
 runs one at a time with the commands of ``make signoff-revb`` and ``make signoff-revb140``. No file that
@@ -198,8 +252,8 @@ equal release 1.2's 16 (``flow/release_hashes.py``).
     R74  (stopped before its drc: no row for arundo_reva1_density either)
     R75  SIGNOFF PASS arundo_revb: 32 passed; not applicable: lock, levels
     R77  SIGNOFF PASS arundo_revb_140: 32 passed; not applicable: lock, levels
-    R76  revision B's density run: running when this record was written
-    R78  the grade's density run: not run
+    R76  revision B's density run: lost when its machine was shut down, no verdict
+    R78  the grade's density run: not run in that clone
 
 R72's drc passed every other rule of the density deck (36 of 37). A density run checks its figures
 against rows of its own name, which did not exist yet. The rows were then written by record runs on
@@ -217,9 +271,10 @@ machine, over the 40 s that gatesim and mutants assume. Coverage on R75 was 96.8
 branches, and the main bench caught 27 of 30 mutants and 18 of 20 in control logic. R77 gave 96.9% and
 94.9%, and 26 of 30 and 18 of 20: the bar is 26, and the grade's new survivor 17 holds bit 0 of the first
 operand select's slot copy (``operand_slot_hot`` in ``fit_pass.sv``) at 1, which no run of the main
-bench reaches. No run was added for it in this release. R77's comparison of the netlist with the RTL
+bench reaches. The slot copies check, added after these runs, catches it outside sign-off's figure
+(``runs/mutants.rst``, *The grade's survivors at release 1.4*). R77's comparison of the netlist with the RTL
 rests on random cycles for 477 of 48,037 compare points, in the same held products.
 
-The density runs of revisions B and the grade come after both release runs, because one whole run
-goes at a time and the release verdicts came first. The grade's was not started before this record
-was landed.
+The density runs of revisions B and the grade came after both release runs, because one whole run
+goes at a time and the release verdicts came first. Revision B's (R76) was lost with its machine and the
+grade's (R78) was not started there; the single ``make signoff`` above gave both.

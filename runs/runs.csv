@@ -73,6 +73,15 @@ R72,R49 in the same clone: revision A's density run; drc failed on TM2.c alone (
 R73,R51 in the same clone: revision A1's release 1.4 run; SIGNOFF PASS,GDS,0.670,0.000,0.098 (fast),,0,1589278,r69_release_1_4.rst
 R74,R51 in the same clone: revision A1's density run; stopped before drc for the missing record row,GDS,0.670,0.000,0.098 (fast),,0,1589278,r69_release_1_4.rst
 R75,R69 in the same clone pulled to 7f6d5dd: revision B's release 1.4 run; SIGNOFF PASS,GDS,0.980,0.000,0.093 (fast),0 congested at global route,0,1706173,r69_release_1_4.rst
-R76,R69 in the same clone: revision B's density run; running when the release was landed,GDS,0.980,0.000,0.093 (fast),0 congested at global route,0,1706173,r69_release_1_4.rst
+R76,R69 in the same clone: revision B's density run; lost when its machine was shut down; no verdict,GDS,0.980,0.000,0.093 (fast),0 congested at global route,0,1706173,r69_release_1_4.rst
 R77,R70 in the same clone: the grade's release 1.4 run; SIGNOFF PASS,GDS,0.306,0.000,0.098 (fast),0 congested at global route,0,1715956,r69_release_1_4.rst
-R78,R70: the grade's density run; not run in release 1.4,,,,,,,,r69_release_1_4.rst
+R78,R70: the grade's density run; not run in that clone (R86 stands for it),,,,,,,,r69_release_1_4.rst
+R79,R49 from one make signoff in a clean clone of 336d422: revision A's release run; SIGNOFF PASS (32 passed),GDS,0.673,0.000,0.098 (fast),,0,1589278,r69_release_1_4.rst
+R80,R49 in the same make signoff: revision A's density run; SIGNOFF OPEN with TM2.c its only failing item,GDS,0.673,0.000,0.098 (fast),,0,1589278,r69_release_1_4.rst
+R81,R51 in the same make signoff: revision A1's release run; SIGNOFF PASS (33 passed),GDS,0.670,0.000,0.098 (fast),,0,1589278,r69_release_1_4.rst
+R82,R51 in the same make signoff: revision A1's density run; drc open on TM2.c alone and record failed for a missing utilization row; SIGNOFF FAIL,GDS,0.670,0.000,0.098 (fast),,0,1589278,r69_release_1_4.rst
+R83,R69 in the same make signoff: revision B's release run; SIGNOFF PASS (33 passed),GDS,0.980,0.000,0.093 (fast),0 congested at global route,0,1706173,r69_release_1_4.rst
+R84,R69 in the same make signoff pulled to 3e863b2: revision B's density run; SIGNOFF OPEN with TM2.c its only failing item,GDS,0.980,0.000,0.093 (fast),0 congested at global route,0,1706173,r69_release_1_4.rst
+R85,R70 in the same make signoff (clone at 3e863b2, pulled to 30cada0 during the run): the grade's release run; SIGNOFF PASS (33 passed),GDS,0.306,0.000,0.098 (fast),0 congested at global route,0,1715956,r69_release_1_4.rst
+R86,R70 in the same make signoff at 30cada0: the grade's density run; SIGNOFF OPEN with TM2.c its only failing item,GDS,0.306,0.000,0.098 (fast),0 congested at global route,0,1715956,r69_release_1_4.rst
+R88,R49 in the working build at 3d85ca4: make density-gate-fails on a copy without the Metal5 fill of one 800 um window; M5Fil.h failed (12.3% in two windows) beside TM2.c open; SIGNOFF FAIL as it must,GDS,,,,,,,r69_release_1_4.rst
