@@ -403,9 +403,9 @@ the results.
        TM2.c's open row says that the rule is the chip's. The release run
        itself still leaves the density rules out, so the gate holds only
        through ``make signoff``.
-     - each level's density run in release 1.4's ``make signoff``, with
-       TM2.c its only failing item (R80, R84, R86; revision A1's
-       R82 failed on a missing record row as well: see *Release runs* in ``runs/r69_release_1_4.rst``); ``make
+     - each level's density run in release 1.4's ``make signoff`` on one
+       commit, with TM2.c its only failing item (R90, R92, R94, R96; see
+       *Release runs* in ``runs/r69_release_1_4.rst``); ``make
        density-gate-fails``, whose copy of revision A's GDS without the
        Metal5 fill of one window fails on M5Fil.h (R88)
    * - E2
@@ -418,7 +418,7 @@ the results.
      - ``flow/revb_stage.tcl`` and the grade's wrapper hold every setting
        of release 1.4 (reset trees, reserves), and revision A's stage
        scripts are unchanged; ``make release-hashes`` at the end of
-       release 1.4's ``make signoff`` (after R86): 16 of 16 files of
+       release 1.4's ``make signoff`` (after R96): 16 of 16 files of
        revisions A and A1 as in release 1.2
    * - E3
      - An operand hold brought over from the sweep, formed away from the

@@ -532,7 +532,7 @@ and 65% and Metal1 to Metal5 between 25% and 75% in every window of 800 x 800
 um, stepped by 400 um. Sign-off runs them on each level's filled GDS in a
 density run of its own beside the release run, and a broken density rule
 other than TM2.c fails the block's sign-off. In the density runs of release
-1.4 (R80, R82, R84 and R86 in ``runs/runs.csv``), the filled GDS of
+1.4 (R90, R92, R94 and R96 in ``runs/runs.csv``), the filled GDS of
 revision A, revision A1, revision B and the grade each passed every density
 rule of the kit but TM2.c. On the earlier layouts that the fill was first drawn
 on, the thinnest window was Metal5 at 25.3% on revision A (25% minimum,

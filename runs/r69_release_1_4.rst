@@ -1,4 +1,4 @@
-R69 to R78: release 1.4, the block's sign-off scope and the power recovery of revision B and the grade
+R69 to R96: release 1.4, the block's sign-off scope and the power recovery of revision B and the grade
 ======================================================================================================
 
 This record opens with the measurement that every fix below answers, then gives each fix with its
@@ -181,8 +181,47 @@ Clock insertion and skew of both levels are in the integration notes, *Clocks an
 Release runs
 ------------
 
-One ``make signoff`` on a clean clone
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+One ``make signoff`` on one commit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clean clone of commit ``c9d74e2``, beside the project's other checkouts so that sign-off's lock
+check compared the locked files, with an empty build folder, ran ``make signoff`` once and was not
+changed during the run: revision A built from its RTL to GDS and views, then for each level in turn its
+release run, its density run and its own checks, with revision A1, revision B and the grade built from
+revision A's final database ahead of their runs, and at the end ``make release-hashes``. Every run was a
+whole run of sign-off, one at a time.
+
+::
+
+    R89  SIGNOFF PASS arundo: 32 passed; not applicable: frozen, levels
+    R90  SIGNOFF OPEN arundo_density (not signed off): 31 passed; open: drc; not applicable: frozen, levels
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' ... [open: the rule is the chip's ...]
+    R91  SIGNOFF PASS arundo_reva1: 33 passed; not applicable: levels
+    R92  SIGNOFF OPEN arundo_reva1_density (not signed off): 32 passed; open: drc; not applicable: levels
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' ... [open: the rule is the chip's ...]
+    R93  SIGNOFF PASS arundo_revb: 33 passed; not applicable: levels
+    R94  SIGNOFF OPEN arundo_revb_density (not signed off): 32 passed; open: drc; not applicable: levels
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' ... [open: the rule is the chip's ...]
+    R95  SIGNOFF PASS arundo_revb_140: 33 passed; not applicable: levels
+    R96  SIGNOFF OPEN arundo_revb_140_density (not signed off): 32 passed; open: drc; not applicable: levels
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' ... [open: the rule is the chip's ...]
+
+Each density run's drc passed every rule of the deck but TM2.c (3 of 4 items). The figures of every run
+equal those of the same level's run on ``336d422`` below (R79 to R86): revision A's setup slack
++0.687 ns and hold +0.0999 ns in sign-off's figures, 55.43 mW; revision A1's +0.683 ns, +0.0999 ns,
+55.44 mW and 61.10% final utilization; revision B's +1.010 ns, +0.084 ns, 45.86 mW and 65.59%; the grade's +0.384 ns, +0.097 ns, 53.89 mW
+and 65.97%. Coverage of the main bench and its mutants at the release runs: revisions A and A1 96.6% of
+lines and 94.3% of branches, 27 of 30 and 17 of 20 in control; revision B 96.8%, 94.8%, 27 of 30 and
+18 of 20; the grade 96.9%, 94.9%, 26 of 30 and 18 of 20. Every run of the clone's sign-off left
+``runs/signoff.csv`` and every other committed file unchanged.
+
+The project's own checks passed after each level's runs, the grade's slot copies check included, and
+``make release-hashes`` at the end found revisions A and A1 equal to release 1.2 (16 of 16 files) and
+revision B and the grade equal to ``runs/release_1_4_hashes.txt`` (16 of 16). ``make signoff`` passed
+(exit status 0) after 256 minutes.
+
+An earlier ``make signoff`` on a clean clone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A clean clone of commit ``336d422``, beside the project's other checkouts so that sign-off's lock
 check compared the locked files, ran ``make signoff`` once: revision A built from its RTL to GDS and
@@ -215,7 +254,8 @@ run; the grade's row was committed in ``30cada0`` and pulled during the grade's 
 came before the end of the density run that needed it, whose record check reads the file at its end,
 and changed nothing that a layout or a configuration is built from. From the first pull on, ``make
 signoff`` read the new Makefile, so the grade's own checks include the slot copies check.
-Revision A1's density run was not run again after its row was committed, so it has no SIGNOFF OPEN verdict at 1.4; its drc, like the others', failed on TM2.c alone.
+These record runs are R87. Revision A1's density run was not run again in that clone; R92 above, on one
+commit, is its SIGNOFF OPEN verdict.
 
 The project's own checks passed after each level's runs: scan shift through every chain, four-state
 reset, layout targets, port clocks, TopMetal2 free, spares, and for revision A1, revision B and the grade
@@ -258,7 +298,7 @@ equal release 1.2's 16 (``flow/release_hashes.py``).
 R72's drc passed every other rule of the density deck (36 of 37). A density run checks its figures
 against rows of its own name, which did not exist yet. The rows were then written by record runs on
 the working build, whose revisions A and A1 equal release 1.2 by content, and committed; R72 and R74
-were not run again in this release. The project's own checks passed after R71 and R73 in the clone, and
+were not run again in that clone (R90 and R92 stand for them). The project's own checks passed after R71 and R73 in the clone, and
 those of revision B and the grade (scan shift through every chain, four-state reset, layout targets,
 port clocks, TopMetal2 free, spares, grid and pins as revision A's, and for revision B the outputs as
 release 1.3's RTL on six runs each of RTL and netlist) on the same layouts in the working build.

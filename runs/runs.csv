@@ -82,6 +82,15 @@ R81,R51 in the same make signoff: revision A1's release run; SIGNOFF PASS (33 pa
 R82,R51 in the same make signoff: revision A1's density run; drc open on TM2.c alone and record failed for a missing utilization row; SIGNOFF FAIL,GDS,0.670,0.000,0.098 (fast),,0,1589278,r69_release_1_4.rst
 R83,R69 in the same make signoff: revision B's release run; SIGNOFF PASS (33 passed),GDS,0.980,0.000,0.093 (fast),0 congested at global route,0,1706173,r69_release_1_4.rst
 R84,R69 in the same make signoff pulled to 3e863b2: revision B's density run; SIGNOFF OPEN with TM2.c its only failing item,GDS,0.980,0.000,0.093 (fast),0 congested at global route,0,1706173,r69_release_1_4.rst
-R85,R70 in the same make signoff (clone at 3e863b2, pulled to 30cada0 during the run): the grade's release run; SIGNOFF PASS (33 passed),GDS,0.306,0.000,0.098 (fast),0 congested at global route,0,1715956,r69_release_1_4.rst
+R85,"R70 in the same make signoff (clone at 3e863b2, pulled to 30cada0 during the run): the grade's release run; SIGNOFF PASS (33 passed)",GDS,0.306,0.000,0.098 (fast),0 congested at global route,0,1715956,r69_release_1_4.rst
 R86,R70 in the same make signoff at 30cada0: the grade's density run; SIGNOFF OPEN with TM2.c its only failing item,GDS,0.306,0.000,0.098 (fast),0 congested at global route,0,1715956,r69_release_1_4.rst
+R87,"R51, R69 and R70 in the clone of R79 to R86: record runs of sign-off's placement, macro and goal checks (--only placement,macros,goals --record) on the density configurations of revision A1, revision B and the grade; wrote final_utilization_pct 61.096, 65.590 and 65.966; each SIGNOFF FAIL on the goals on bench figures that such a run does not measure",GDS,,,,,,,r69_release_1_4.rst
 R88,R49 in the working build at 3d85ca4: make density-gate-fails on a copy without the Metal5 fill of one 800 um window; M5Fil.h failed (12.3% in two windows) beside TM2.c open; SIGNOFF FAIL as it must,GDS,,,,,,,r69_release_1_4.rst
+R89,R49 from one make signoff in a clean clone of c9d74e2: revision A's release run; SIGNOFF PASS (32 passed),GDS,0.673,0.000,0.098 (fast),,0,1589278,r69_release_1_4.rst
+R90,R49 in the same make signoff: revision A's density run; SIGNOFF OPEN with TM2.c its only failing item,GDS,0.673,0.000,0.098 (fast),,0,1589278,r69_release_1_4.rst
+R91,R51 in the same make signoff: revision A1's release run; SIGNOFF PASS (33 passed),GDS,0.670,0.000,0.098 (fast),,0,1589278,r69_release_1_4.rst
+R92,R51 in the same make signoff: revision A1's density run; SIGNOFF OPEN with TM2.c its only failing item,GDS,0.670,0.000,0.098 (fast),,0,1589278,r69_release_1_4.rst
+R93,R69 in the same make signoff: revision B's release run; SIGNOFF PASS (33 passed),GDS,0.980,0.000,0.093 (fast),0 congested at global route,0,1706173,r69_release_1_4.rst
+R94,R69 in the same make signoff: revision B's density run; SIGNOFF OPEN with TM2.c its only failing item,GDS,0.980,0.000,0.093 (fast),0 congested at global route,0,1706173,r69_release_1_4.rst
+R95,R70 in the same make signoff: the grade's release run; SIGNOFF PASS (33 passed),GDS,0.306,0.000,0.098 (fast),0 congested at global route,0,1715956,r69_release_1_4.rst
+R96,R70 in the same make signoff: the grade's density run; SIGNOFF OPEN with TM2.c its only failing item,GDS,0.306,0.000,0.098 (fast),0 congested at global route,0,1715956,r69_release_1_4.rst
