@@ -293,6 +293,11 @@ into the staging registers of its type. A packet that ends early, or runs
 past its length without ``s_cfg_tlast``, is discarded up to and including
 its ``s_cfg_tlast`` and leaves staging as it was. Staged values become
 active at the first beat of the next accepted frame, all types together.
+Seen at the ports, a packet whose last word is taken at ``s_cfg`` more than
+five ``clk_core`` cycles before an accepted frame's first beat is taken at
+``s_pix`` applies to that frame. One taken four cycles or less before it
+applies to the next accepted frame, and in between it may apply to either,
+because the crossing takes three or four core cycles.
 
 Outcomes where requests meet:
 
@@ -362,10 +367,14 @@ background threshold above about a quarter of the way from the sky level to
 saturated is never listed. The derivation is given in *Saturation flag*
 under *Star unit* in the specification.
 
-If a core reset cuts a packet that has started at the port, the word on offer
-stays until it is accepted, and the packet is then closed by the abort word
-0xAB00_0000 with ``m_res_tlast``. A link reset discards any packet in
-progress and leaves ``m_res_tvalid`` low.
+A packet has started at the port once its header is in the output register,
+taken or not. If a core reset cuts a packet that has started, further words
+of it can still leave the port until the link side is cleared, at most four
+link edges after ``rst_core_n`` falls. The word then on offer stays until it
+is accepted, and the abort word 0xAB00_0000 with ``m_res_tlast`` follows it
+unless it closed the packet. A packet whose header had not reached the
+output register when the link side is cleared disappears. A link reset
+discards any packet in progress and leaves ``m_res_tvalid`` low.
 
 If the result packer is still sending a packet when the next fit ends, the
 next packet is dropped, its star-list half released, and the dropped-packet

@@ -47,7 +47,8 @@ A frame is cut (a framing error) when ``s_pix_tuser`` comes before that, or
 when ``s_pix_tlast`` is missing on beat 511 or present on another beat. The
 rest of a cut frame is dropped until the next ``s_pix_tuser``. Its edge
 buffer is swept, not fitted, and its result packet has the framing-error
-bit set, a zero position and normal matrix, and its star list as found.
+bit set, a zero position and normal matrix, and its star list and
+candidates-dropped count as found.
 
 Pixel pipeline stream
 =====================

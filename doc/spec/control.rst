@@ -143,7 +143,10 @@ clears it.
 
 ``m_res_tdata``, ``m_res_tvalid`` and ``m_res_tlast`` come from an output
 register that only the link reset clears. A second flag records that a
-result packet has started at the port, in the same way as on ``s_cfg``.
+result word without ``m_res_tlast`` has been taken and no ``m_res_tlast`` has
+followed. After a core reset the abort word waits until the output register
+is free and is sent if the flag is then set, so a header that was on offer
+is followed by the abort word once it is taken.
 
 Resets
 ------
@@ -167,8 +170,9 @@ the core reset ends, because its synchronizer is reset into the held state.
        The rest of a packet that had started at the port is then dropped up to and including its ``s_cfg_tlast``.
      - ``s_cfg_tready`` low at once and until the link side leaves reset. The port flags are cleared.
    * - ``m_res``
-     - A word on offer stays on offer until it is taken. If its packet has started at the port and is not
-       closed, the abort word with ``m_res_tlast`` follows.
+     - Words of a packet in the result FIFO keep reaching the port until the link side is cleared. The word
+       then on offer stays until it is taken. If its packet has started at the port and is not closed, the
+       abort word with ``m_res_tlast`` follows.
      - ``m_res_tvalid`` low at once. The packet in progress is lost and no abort word is sent.
    * - configuration FIFO
      - Core side in reset, link side cleared. Words in it are lost.
@@ -253,9 +257,13 @@ Outcomes where requests meet
 * A result that arrives while ``link_held_core`` is high is dropped, counted
   and its half released. This includes the two core cycles after a core
   reset ends.
-* When ``rst_core_n`` comes while a result packet is at the port, the word
-  on offer stays, and the abort word closes the packet if it had started. A
-  packet that had not started at the port disappears.
+* When ``rst_core_n`` comes while a result packet is under way, words of it
+  can still leave the port until the link side is cleared, at most four
+  link edges after ``rst_core_n`` falls. The word then on offer stays until
+  it is taken, and the abort word follows it unless it closed the packet.
+  A packet has started at the port once its header is in the output
+  register, taken or not. A packet whose header had not reached the output
+  register when the link side is cleared disappears.
 * When ``rst_link_n`` comes while a result packet is under way, the packet
   is lost, its half is released and no abort word is sent.
 

@@ -218,11 +218,15 @@ buses carry word ``i`` of a packet at bits ``32i+31`` to ``32i``.
    * - CAMERA
      - 0
      - ``1/fx`` (per pixel)
-     - unsigned 32 bits, LSB 2^-40, so ``fx`` must be at least 256 px
+     - unsigned 32 bits, LSB 2^-40, so ``fx`` must be at least 256 px. With
+       ``|cx/fx|`` and ``|cy/fy|`` at most 1/2, the larger of ``fx`` and
+       ``fy`` times the ratio of the longest to the shortest semi-axis must be
+       below 2^17 px, so that ``C_i`` fits its 44 bits (*Focal length* under
+       *Sizes and margins*).
    * - CAMERA
      - 1
      - ``1/fy``
-     - unsigned 32 bits, LSB 2^-40
+     - unsigned 32 bits, LSB 2^-40, so ``fy`` must be at least 256 px
    * - CAMERA
      - 2
      - ``-cx/fx``
@@ -241,7 +245,10 @@ buses carry word ``i`` of a packet at bits ``32i+31`` to ``32i``.
      - signed Q1.30, of which the engine uses bits 31:12 (Q1.18)
    * - POSITION
      - 0 to 2
-     - starting position ``t0`` (x, y, z) of the body centre in the camera frame
+     - starting position ``t0`` (x, y, z) of the body centre in the camera
+       frame. The start must put the body's direction within three angular
+       radii of the true one, since ``s_u`` and ``s_v`` saturate at
+       ``2^(2-L)``, which is at least four angular radii.
      - signed 32 bits, LSB 2^-16 unit
    * - SUN
      - 0
@@ -313,9 +320,10 @@ Sequence
 The passes stop after the pass limit, after the first pass whose step is
 below the convergence threshold, or when the solve finds a pivot or a squared
 radius that is not positive, in which case ``r`` keeps its last value and the
-fit is not converged. The prepare program stops the fit the same way when
-``|r|`` is not above 1 (the camera would be inside the body), and then no
-further pass runs. The pass numbered by the pass limit writes zero to every word one
+fit is not converged. The prepare program also ends the fit, not converged,
+when ``|r|`` is not above 1 (the camera would be inside the body). No
+further pass runs, and the result gives the position of that ``r`` with the
+normal matrix of the last pass. The pass numbered by the pass limit writes zero to every word one
 cycle after reading it, so a fit that ran all its passes leaves the buffer
 empty. Any other fit ends with a bank sweep. Note that the step of ``r`` does
 not fall below about ``|r| 2^-17`` because of the 20-bit mantissa, so a
@@ -324,7 +332,10 @@ threshold below that is never met.
 A frame that ends with ``frame_end_error``, or whose ``edge_done`` carries
 ``edge_done_error``, is not fitted. Program ``clear`` zeroes the position and
 normal matrix, the bank sweep empties the buffer, and the result has the
-framing-error bit set, zero points, passes and converged bit.
+framing-error bit set, zero points, passes and converged bit. A cut frame's
+result reaches the packer within 623 cycles of its ``frame_end``, or of the
+previous result if the engine is still busy with an earlier frame at that
+point (*Fit budget* under *Sizes and margins*).
 
 Hazards
 ~~~~~~~

@@ -1,8 +1,8 @@
 Fit budget
 ----------
 
-The fit time is counted from the last beat of a frame to the end of its
-last pass, with every scan hit and all eight passes. With ``N``
+Revision A's fit time is counted from the last beat of a frame to the end
+of its last pass, with every scan hit and all eight passes. With ``N``
 multipliers a point costs ``ceil(15/N)`` cycles in the preparation sweep
 and ``ceil(12/N)`` in a pass.
 
@@ -21,8 +21,43 @@ and ``ceil(12/N)`` in a pass.
      - 32,572
 
 The 12,400 cycles left over hold revision B's added latency. With three
-multipliers the passes cost 4 cycles a point and the total is 40,764. Two
-multipliers give 8 + 6 cycles a point and 61,732 cycles, which misses.
+multipliers a point costs 5 cycles in the sweep and 4 in a pass, and the
+total is 41,788. Two multipliers give 8 + 6 cycles a point and 61,244
+cycles, which misses.
+
+A cut frame is swept, not fitted. The gradient rows of a beat leave 13 or
+14 cycles after the beat is taken at the pixel port (*Latencies*), and
+``frame_end`` comes at least 3 cycles after the frame's last beat, so that
+beat reaches the edge unit at most 11 cycles after ``frame_end``. The edge
+unit's ``done`` follows at most 82 cycles after it (*End of a frame*), so
+``edge_done`` comes within 93 cycles. The engine then takes 2 cycles to
+start program ``clear``, 13 until the program has ended and the bank sweep
+starts, the sweep's 513 busy cycles and 2 cycles to raise ``result_valid``,
+530 in all (the fit engine's unit bench, whose behavioural sweep lasts 512
+cycles, measures 529 from ``edge_done``). The result therefore reaches the packer within 623
+cycles of ``frame_end``, in revision A and revision B alike. An engine that
+is still busy with an earlier frame takes up the cut frame two cycles after
+that frame's result, and the same 623 cycles then count from that result.
+
+Focal length
+------------
+
+The sweep adds the third column of ``M`` as 44-bit integers
+``C_i = floor(M_i2 2^-E)``, where ``E`` is the exponent of the largest entry
+of the first two columns and that entry's mantissa is below ``2^19``. So
+``|M_i2|`` must stay below ``2^24`` times that entry, or ``C_i`` saturates
+and the prepared lines of sight are wrong. The first two columns are
+``S^-1 R^T`` applied to ``(dx/fx, dy/fy, 0)/64`` and ``(-dy/fx, dx/fy, 0)/64``
+and the third to ``(-cx/fx, -cy/fy, 1)``. For a sphere seen along an axis
+with the sun at 45 degrees in the image, the ratio is ``64 sqrt(2) f``, with
+``f`` the larger of ``fx`` and ``fy``, so ``C_i`` overflows from
+``f = 2^17.5`` (about 185,000 px), and no attitude does worse. A triaxial
+body multiplies the ratio by up to its longest over its shortest semi-axis.
+With ``|cx/fx|`` and ``|cy/fy|`` up to 1/2, a search over attitudes and sun
+directions gives at most ``1.80 x 64 f``, a limit of 146,000 px on ``f``
+times the axis ratio, so the rule of 2^17 px in *Configuration words* keeps
+10% in hand. In the reference model such a sphere saturates ``C_i`` between
+``fx`` of 184,000 and 186,000 px.
 
 Queue depth
 -----------
