@@ -333,7 +333,7 @@ comes on one beat in a few thousand (``runs/power_revb_before.rst``).
    * - file
      - change
    * - ``edge_offset.sv``
-     - new inputs ``scan_en`` and ``advance``; the module is clocked by
+     - new inputs ``rst_n``, ``scan_en`` and ``advance``; the module is clocked by
        the core clock, and the candidate bits by a gate opened by
        ``advance``. The terms, each divider step and the result load
        through a gate of their own, opened by ``advance`` and the
@@ -356,7 +356,16 @@ loaded that candidate's value: ``held_terms``, ``held_step`` (each divider
 step), ``held_result``, ``held_even_product`` and ``held_odd_product``,
 ``held_even_coordinate`` and ``held_odd_coordinate``, and ``held_route``
 (each parity). They run in every run of the locked bench on the RTL, in
-sign-off's bench and in the simulator. The netlist has no assertions: it is
+sign-off's bench and in the simulator. Each is disabled while the core
+reset is asserted, because a reset that arrives while the clock is low
+clears the valid bits, drops ``advance`` and shuts the gates between a
+check's sample and its test. ``rst_n`` enters ``edge_offset`` for that
+alone and drives no logic there, so the netlist is the same with or without
+it. The run ``reset_low`` of the edge unit's bench (``tests/unit/edge``)
+asserts the reset while the clock is low with candidates in the dividers,
+and ``make revb-reset-low``, ``revb140-reset-low`` and
+``revb-reset-low-fail`` run it on revision B's and the grade's edge unit and
+on a copy whose checks lack the reset disable, which must fail. The netlist has no assertions: it is
 proved equal to its own patched RTL by the flow's equivalence stage, and
 ``make revb-outputs`` compares its outputs on every cycle with revision B's
 released RTL.

@@ -1,15 +1,16 @@
 --- a/rtl/edge_offset.sv
 +++ b/rtl/edge_offset.sv
-@@ -1,6 +1,8 @@
+@@ -1,6 +1,9 @@
  // Maximum test and parabolic subpixel offset of one pixel, seven pipeline stages
  module edge_offset (
      input  logic        clk,
++    input  logic        rst_n,
 +    input  logic        scan_en,
 +    input  logic        advance,
      input  logic        allowed,
      input  logic [15:0] threshold,
      input  logic [15:0] minus,
-@@ -29,46 +31,107 @@
+@@ -29,46 +32,111 @@
    assign peak = allowed & ($signed(centre) > $signed(threshold)) & (rise_minus > 0) & (rise_plus >= 0);
  
    // Stage 0 holds the terms, and stages 1 to 5 find one quotient bit each, most significant first.
@@ -55,7 +56,10 @@
      stage_divisor[0] <= curvature[16:0];
    end
  
-+  held_terms: assert property (@(negedge clk) advance && peak |=> stage_negative[0] == $past(plus_over_minus[16])
++  // The reset drives no logic in this module. It only stops these checks, because a core reset that arrives
++  // while the clock is low drops the advance and shuts the gates between a check's sample and its test.
++  held_terms: assert property (@(negedge clk) disable iff (!rst_n)
++      advance && peak |=> stage_negative[0] == $past(plus_over_minus[16])
 +      && stage_divisor[0] == $past(curvature[16:0]));
 +
 +  // One restoring step, as the held-value checks recompute it
@@ -83,15 +87,15 @@
      assign difference = {1'b0, stage_remainder[i-1], 1'b0} - {2'b0, stage_divisor[i-1]};
      assign fits = ~difference[18];
 +    assign remainder = fits ? difference[16:0] : {stage_remainder[i-1][15:0], 1'b0};
- 
--    always_ff @(posedge clk) begin
++
 +    clock_gate u_step_gate (
 +        .clk(clk),
 +        .enable(advance & stage_candidate[i-1]),
 +        .test_enable(scan_en),
 +        .gated_clk(step_clk)
 +    );
-+
+ 
+-    always_ff @(posedge clk) begin
 +    always_ff @(posedge pipe_clk) begin
        stage_candidate[i] <= stage_candidate[i-1];
 +    end
@@ -119,14 +123,15 @@
 +
 +    // The expected step is recomputed from the previous stage's registers. Verilator's $past of the step's own
 +    // remainder and fits gave the value after the edge whenever two stages loaded on consecutive edges.
-+    held_step: assert property (@(negedge clk) advance && stage_candidate[i-1] |=>
++    held_step: assert property (@(negedge clk) disable iff (!rst_n)
++        advance && stage_candidate[i-1] |=>
 +        stage_remainder[i] == step_remainder($past(stage_remainder[i-1]), $past(stage_divisor[i-1]))
 +        && quotient[0] == step_fits($past(stage_remainder[i-1]), $past(stage_divisor[i-1]))
 +        && stage_divisor[i] == $past(stage_divisor[i-1]) && stage_negative[i] == $past(stage_negative[i-1]));
    end
  
    // Rounding, half away from zero
-@@ -78,10 +141,30 @@
+@@ -78,10 +146,31 @@
    assign half_test = {1'b0, stage_remainder[STEPS], 1'b0} - {2'b0, stage_divisor[STEPS]};
    assign round_up = ~half_test[18];
  
@@ -155,35 +160,38 @@
  
 +  // The magnitude and sign are read only with the candidate bit, so they must then be this point's. The held
 +  // values are checked at the falling edge, where every register of the pipeline has settled.
-+  held_result: assert property (@(negedge clk) advance && stage_candidate[STEPS] |=> candidate && magnitude == $past(rounded)
++  held_result: assert property (@(negedge clk) disable iff (!rst_n)
++      advance && stage_candidate[STEPS] |=> candidate && magnitude == $past(rounded)
 +      && negative == $past(stage_negative[STEPS]));
 +
  endmodule
 --- a/rtl/edge_unit.sv
 +++ b/rtl/edge_unit.sv
-@@ -335,7 +335,9 @@
+@@ -335,7 +335,10 @@
    logic       odd_negative;
  
    edge_offset u_even_offset (
 -      .clk(pipe_clk),
 +      .clk(clk),
++      .rst_n(rst_n),
 +      .scan_en(scan_en),
 +      .advance(pipe_enable),
        .allowed(stage_valid[0] & ~stage_first[0]),
        .threshold(frame_threshold),
        .minus(even_minus),
-@@ -347,7 +349,9 @@
+@@ -347,7 +350,10 @@
    );
  
    edge_offset u_odd_offset (
 -      .clk(pipe_clk),
 +      .clk(clk),
++      .rst_n(rst_n),
 +      .scan_en(scan_en),
 +      .advance(pipe_enable),
        .allowed(stage_valid[0] & ~window_last),
        .threshold(frame_threshold),
        .minus(odd_minus),
-@@ -370,13 +374,54 @@
+@@ -370,13 +376,54 @@
    assign even_size = $signed({1'b0, even_magnitude});
    assign odd_size = $signed({1'b0, odd_magnitude});
  
@@ -243,7 +251,7 @@
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        product_even <= 1'b0;
-@@ -476,15 +521,43 @@
+@@ -476,15 +523,43 @@
    logic [17:0] odd_a;
    logic [17:0] odd_b;
  
@@ -288,7 +296,7 @@
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        coordinate_even <= 1'b0;
-@@ -508,9 +581,11 @@
+@@ -508,9 +583,11 @@
    assign keep_even = coordinate_even & ~(same_scan & odd_first);
    assign keep_odd = coordinate_odd & ~(same_scan & ~odd_first) & ~clash;
  
@@ -303,7 +311,7 @@
    logic [1:0]  even_here;
    logic [1:0]  odd_here;
  
-@@ -518,11 +593,25 @@
+@@ -518,11 +595,25 @@
      assign even_here[parity] = keep_even & (even_scan[0] == 1'(parity));
      assign odd_here[parity] = keep_odd & (odd_scan[0] == 1'(parity));
  
