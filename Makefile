@@ -257,6 +257,31 @@ revb-held-fail: revb-sources
 revb-outputs-fail: revb-sources
 	$(REVB_MAKE) own-outputs-fail
 
+# Core resets in the clock's low phase with candidates in the offset dividers, on the edge unit's bench
+# The run must pass on revision B's and the grade's edge unit, in Verilator and in the simulator, and fail on a
+# copy of revision B's whose held-value checks lack the reset disable.
+EDGE_BENCH := $(MAKE) --no-print-directory -C tests/unit/edge CASES=noise RUNS=reset_low
+EDGE_RESET_BAD := $(REVB_BUILD)/edge_bad
+
+.PHONY: revb-reset-low revb140-reset-low revb-reset-low-fail
+
+revb-reset-low: revb-sources
+	$(EDGE_BENCH) RTL_DIR=$(CURDIR)/$(REVB_SOURCES)/rtl BUILD=$(CURDIR)/$(REVB_BUILD)/edge edge-runs reset-low-sim
+
+revb140-reset-low: revb140-sources
+	$(EDGE_BENCH) RTL_DIR=$(CURDIR)/$(REVB140_SOURCES)/rtl BUILD=$(CURDIR)/$(REVB140_BUILD)/edge edge-runs reset-low-sim
+
+revb-reset-low-fail: revb-sources
+	rm -rf $(EDGE_RESET_BAD) && mkdir -p $(EDGE_RESET_BAD)
+	cp -r $(REVB_SOURCES)/rtl $(EDGE_RESET_BAD)/
+	patch -s -d $(EDGE_RESET_BAD) -p1 < tests/cases/own/held_checks_without_reset.patch
+	@if $(EDGE_BENCH) RTL_DIR=$(CURDIR)/$(EDGE_RESET_BAD)/rtl BUILD=$(CURDIR)/$(EDGE_RESET_BAD) edge-runs \
+		> $(EDGE_RESET_BAD)/bench.log 2>&1; then \
+		echo "reset_low passed on the checks without their reset disable"; exit 1; fi
+	@if grep -q 'Assertion failed in tb_edge.u_edge_unit.u_\(even\|odd\)_offset.*held_' $(EDGE_RESET_BAD)/reset_low.log; then \
+		echo "reset_low failed on a held-value check without its reset disable, as it must"; \
+	else echo "reset_low failed for another reason, see $(EDGE_RESET_BAD)/reset_low.log"; exit 1; fi
+
 include eco/reva1.mk
 
 # Revision B at 140 MHz
@@ -415,7 +440,8 @@ density-gate-fails:
 # The test command of continuous integration
 # Revision A's function checks, mutants included, take the longest, so they run beside the rest, with fewer
 # jobs than a layout's eight threads.
-CI_CHECKS := reva1-bench revb-bench revb140-bench bench-sim reva1-bench-sim check-flow revb140-early-synth \
+CI_CHECKS := reva1-bench revb-bench revb140-bench bench-sim reva1-bench-sim check-flow \
+	revb140-early-synth revb-reset-low revb140-reset-low revb-reset-low-fail \
 	own-eco-checks-fail slack-table-fails own-topmetal2-fail own-base-layers-fail own-spares-fail revb-outputs-fail revb-held-fail \
 	revb140-slot-copies revb140-slot-copies-fail
 

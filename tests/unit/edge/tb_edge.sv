@@ -217,6 +217,75 @@ module tb_edge;
     in_end = 1'b0;
   endtask
 
+  // Core reset in the low phase of the clock
+  // Each try streams 12 rows of noise around 200 at threshold 0, so that about a third of the beats bring a
+  // candidate, and cuts the frame on the first beat of row 12. The reset is asserted 1 ns after a falling edge,
+  // from 12 cycles before the cut beat is taken to 3 cycles after it, as a reset 0 to 15 cycles after a cut at
+  // the pixel port lands here behind the gradient path. It is released at a falling edge after 64 ns, and the
+  // sweep after it must end before the next try.
+  int reset_tries;
+  int tries_in_divider = 0;
+
+  function automatic logic [31:0] noise_pair();
+    return {16'(200 + $urandom_range(39)), 16'(200 + $urandom_range(39))};
+  endfunction
+
+  function automatic int dividers_busy();
+    int stages;
+    stages = 0;
+    for (int step = 0; step < 5; step++) begin
+      stages += int'(u_edge_unit.u_even_offset.stage_candidate[step]);
+      stages += int'(u_edge_unit.u_odd_offset.stage_candidate[step]);
+    end
+    return stages;
+  endfunction
+
+  task automatic reset_while_low(input int offset);
+    int beats;
+    int stages;
+    beats = 12 * 512 + 1;
+    sun = {16'd0, parameters[2][15:0], parameters[1]};
+    threshold = '0;
+    for (int beat = 0; beat < beats + offset; beat++) begin
+      if (beat < beats) begin
+        in_valid = 1'b1;
+        in_top = noise_pair();
+        in_mid = noise_pair();
+        in_bot = noise_pair();
+        in_col = 9'(beat % 512);
+        in_row = 10'(beat / 512);
+        in_sof = (beat == 0);
+        in_buf = parameters[4][0];
+        in_end = (beat == beats - 1);
+        in_end_error = (beat == beats - 1);
+      end else begin
+        in_valid = 1'b0;
+        in_sof = 1'b0;
+        in_end = 1'b0;
+        in_end_error = 1'b0;
+      end
+      @(negedge clk);
+    end
+
+    #1;
+    stages = dividers_busy();
+    if (stages > 0 && u_edge_unit.pipe_enable) begin
+      tries_in_divider++;
+    end
+    $display("tb_edge: reset %0d cycles from the cut beat, %0d divider stages loaded, pipeline %s", offset, stages,
+             u_edge_unit.pipe_enable ? "advancing" : "still");
+    rst_n = 1'b0;
+    in_valid = 1'b0;
+    in_sof = 1'b0;
+    in_end = 1'b0;
+    in_end_error = 1'b0;
+    #64;
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait (sweep_busy == '0);
+    @(negedge clk);
+  endtask
+
   // Read one buffer through the fit port, both parities, and compare with the model
   task automatic check_buffer(input int frame);
     logic        buffer;
@@ -318,6 +387,18 @@ module tb_edge;
       sweep_cycles++;
     end
     check($sformatf("sweep busy for %0d cycles after reset", sweep_cycles), sweep_cycles == 513);
+
+    if (!$value$plusargs("reset_tries=%d", reset_tries)) begin
+      reset_tries = 0;
+    end
+    if (reset_tries > 0) begin
+      for (int try_index = 0; try_index < reset_tries; try_index++) begin
+        reset_while_low(try_index % 16 - 12);
+      end
+      check($sformatf("reset with candidates in the dividers in %0d of %0d tries", tries_in_divider, reset_tries),
+            tries_in_divider * 2 >= reset_tries);
+      done_count = 0;
+    end
 
     for (int frame = 0; frame < frames; frame++) begin
       $readmemh($sformatf("%s/frame%0d.hex", case_dir, frame), proj);
