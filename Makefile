@@ -234,6 +234,12 @@ $(addprefix reva1-,$(REVA1_STAGES)): reva1-%: reva1-sources $(BACKEND)/final.def
 reva1-own-checks: reva1-sources
 	$(REVA1_MAKE) -k own-checks own-eco-checks own-base-layers
 
+# Sign-off's early checks on revision A1's synthesized netlist, as for revision B and the grade
+.PHONY: reva1-early-synth
+
+reva1-early-synth: reva1-sources
+	$(REVA1_MAKE) early-synth
+
 ifeq ($(REVISION),a)
 views: revb-handoff-views reva1-handoff-views revb140-handoff-views
 endif
@@ -244,6 +250,12 @@ revb-bench: revb-sources
 
 revb-own-checks: revb-sources
 	$(REVB_MAKE) -k own-checks own-eco-checks own-outputs
+
+# Sign-off's early checks on the synthesized netlist, which continuous integration runs without a layout
+.PHONY: revb-early-synth
+
+revb-early-synth: revb-sources
+	$(REVB_MAKE) early-synth
 
 # Outputs on every cycle as revision B's released RTL, on its RTL and final netlist, and on a bad copy
 .PHONY: revb-outputs revb-outputs-fail revb-held-fail
@@ -441,7 +453,7 @@ density-gate-fails:
 # Revision A's function checks, mutants included, take the longest, so they run beside the rest, with fewer
 # jobs than a layout's eight threads.
 CI_CHECKS := reva1-bench revb-bench revb140-bench bench-sim reva1-bench-sim check-flow \
-	revb140-early-synth revb-reset-low revb140-reset-low revb-reset-low-fail \
+	reva1-early-synth revb-early-synth revb140-early-synth revb-reset-low revb140-reset-low revb-reset-low-fail \
 	own-eco-checks-fail slack-table-fails own-topmetal2-fail own-base-layers-fail own-spares-fail revb-outputs-fail revb-held-fail \
 	revb140-slot-copies revb140-slot-copies-fail
 

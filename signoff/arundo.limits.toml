@@ -1,7 +1,7 @@
 # Arundo-RNP sign-off limits, from the specification
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000                       # ceiling: twice the planned 31,000 cells
+cells = 31000                       # planned size, about 31,000 cells as placed
 
 [limits]
 ir_drop_pct = 3.0                   # static drop on each rail

@@ -92,9 +92,10 @@ path gains the same 0.8 ns (2.0 ns for the wire and setup on the
 Size
 ----
 
-The plan put the block at about 31,000 cells with four multipliers. The
-first synthesis of the whole RTL came out at about twice that, and the
-planned size is corrected here rather than any function cut. With
+The plan put the block at about 31,000 cells with four multipliers, and
+sign-off's size check allows 1.5 times the planned cells. The whole RTL
+synthesizes to about twice the plan, so every level misses the size target
+and fails that check. No function is cut to meet it. With
 ``FIT_MULTIPLIERS`` = 3, the count nearest the plan that still meets the fit
 time (43,763 cycles for eight passes), synthesis gives 60,294 cells, 14,313
 of them registers, before scan and layout.
