@@ -394,7 +394,9 @@ the shift out.
 ``scan_en`` is timed in the capture mode against the test clock, with a
 quarter of the period (10 ns) left to the tester on the input and the block's
 tree inside the rest. ``make scan-enable-timing`` measures it apart, one
-corner a session, on the flow's parasitics of each corner.
+corner a session, on the flow's parasitics of each corner
+(``revb-scan-enable-timing`` and ``revb140-scan-enable-timing`` for revision
+B and the grade, whose rows come from run R98 on their release layouts).
 
 .. list-table:: ``scan_en`` in capture mode
    :header-rows: 1
@@ -411,10 +413,14 @@ corner a session, on the flow's parasitics of each corner.
      - 14,635
      - +21.6 ns
      - +0.573 ns
-   * - B (layout R50)
-     - 15,496
-     - +19.6 ns
-     - +0.573 ns
+   * - B (layout R69)
+     - 15,518
+     - +21.1 ns
+     - +0.356 ns
+   * - B at 140 MHz (layout R70)
+     - 15,556
+     - +21.3 ns
+     - +0.403 ns
 
 ``scan_in`` and ``scan_out`` have the
 same quarter-period budgets, and the chip should give ``scan_en`` no longer a
