@@ -1,4 +1,4 @@
-R97 to R100: release 1.5, the held-value checks in a core reset and the size target
+R97 to R102: release 1.5, the held-value checks in a core reset and the size target
 ===================================================================================
 
 Release 1.5 changes no layout. Revision B's and the grade's RTL take a reset input into the
@@ -114,3 +114,36 @@ hold, fast         +0.573 ns                   +0.356 ns / +0.403 ns
 
 The integration notes had kept revision B's row of layout R50. Its hold figure was 0.217 ns above
 that of the delivered layout, whose power patch added gates with ``scan_en`` as their test enable.
+
+Release runs at 31,000 planned cells
+------------------------------------
+
+Whole release runs of sign-off on the layouts rebuilt above, one at a time, on commit ``0b44b36``
+with the locked files compared (``lock`` passed in each). Each failed on size alone.
+
+::
+
+    R99   SIGNOFF FAIL arundo_revb (not signed off): 32 passed; failed: size; not applicable: levels
+    R100  SIGNOFF FAIL arundo_revb_140 (not signed off): 32 passed; failed: size; not applicable: levels
+            fail cells: 64942 cells (at most 46500), buffers and ties aside; 31000 planned [open: missed: ...]
+    R101  SIGNOFF FAIL arundo (not signed off): 31 passed; failed: size; not applicable: frozen, levels
+    R102  SIGNOFF FAIL arundo_reva1 (not signed off): 32 passed; failed: size; not applicable: levels
+
+Every other figure equals release 1.4's (R93, R95): revision B's setup slack +1.010 ns, hold
++0.084 ns, 45.86 mW, 0.37% IR drop and 65.59% final utilization, with 96.8% of lines and 94.8% of
+branches and 27 of 30 mutants (18 of 20 in control); the grade's +0.384 ns, +0.097 ns, 53.89 mW,
+0.27% and 65.97%, with 96.9%, 94.9% and 26 of 30 (18 of 20), its survivors 0, 7, 17 and 21 as at
+1.4. Revisions A and A1 give release 1.4's figures too (R89, R91): +0.687 and +0.683 ns, +0.0999 ns,
+55.43 and 55.44 mW, 96.6% and 94.3%, 27 of 30 (17 of 20). The ``record`` check passed in all four,
+so the rows of ``runs/signoff.csv`` stand. The bench's runs
+took 48 s (B) and 45 s (the grade) against sign-off's 40 s, which sign-off notes and does not fail
+on. Both benches ran while nothing else ran on the machine, and the same runs had taken about 35 s
+at 1.4. The project's own checks of both levels passed (``make revb-own-checks`` and
+``revb140-own-checks``, the grade's slot copies included), run beside the grade's release run once its
+bench had passed. Revision A's and A1's runs shared the machine with a run of continuous
+integration held to four cores. Their own checks passed after the runs (``make -k own-checks`` and
+``make reva1-own-checks``), and ``make release-hashes`` then found revisions A and A1 equal to release
+1.2 and revision B and the grade equal to ``runs/release_1_4_hashes.txt`` (16 of 16 each).
+
+The density runs were not run again, since no layout changed. Under the new limits each would hold
+the size miss open beside TM2.c.

@@ -96,3 +96,7 @@ R95,R70 in the same make signoff: the grade's release run; SIGNOFF PASS (33 pass
 R96,R70 in the same make signoff: the grade's density run; SIGNOFF OPEN with TM2.c its only failing item,GDS,0.306,0.000,0.098 (fast),0 congested at global route,0,1715956,r69_release_1_4.rst
 R97,"R49, R51, R69 and R70 rebuilt from an empty build folder at 0b44b36: sign-off's size check alone (--only size) on each level's synthesized netlist at 31,000 planned cells; FAIL on every level (58,048, 58,070, 63,940 and 64,942 cells against at most 46,500), then OPEN with the pending rows",synthesis,,,,,,,r97_release_1_5.rst
 R98,R69 and R70 rebuilt at c05f892 (equal to release 1.4 by hash): make revb-scan-enable-timing and revb140-scan-enable-timing; scan_en setup +21.1 and +21.3 ns at the slow corner and hold +0.356 and +0.403 ns at the fast,GDS,,,,,,,r97_release_1_5.rst
+R99,R69 rebuilt at 0b44b36 (equal to release 1.4): revision B's release run at 31000 planned cells; SIGNOFF FAIL (32 passed) on size alone,GDS,0.980,0.000,0.093 (fast),0 congested at global route,0,1706173,r97_release_1_5.rst
+R100,R70 rebuilt at 0b44b36 (equal to release 1.4): the grade's release run at 31000 planned cells; SIGNOFF FAIL (32 passed) on size alone,GDS,0.306,0.000,0.098 (fast),0 congested at global route,0,1715956,r97_release_1_5.rst
+R101,R49 rebuilt at 0b44b36 (equal to release 1.2): revision A's release run at 31000 planned cells; SIGNOFF FAIL (31 passed) on size alone,GDS,0.673,0.000,0.098 (fast),,0,1589278,r97_release_1_5.rst
+R102,R51 rebuilt at 0b44b36 (equal to release 1.2): revision A1's release run at 31000 planned cells; SIGNOFF FAIL (32 passed) on size alone,GDS,0.670,0.000,0.098 (fast),,0,1589278,r97_release_1_5.rst
