@@ -1,4 +1,4 @@
-R97 to R102: release 1.5, the held-value checks in a core reset and the size target
+R97 to R104: release 1.5, the held-value checks in a core reset and the size target
 ===================================================================================
 
 Release 1.5 changes no layout. Revision B's and the grade's RTL take a reset input into the
@@ -145,5 +145,15 @@ integration held to four cores. Their own checks passed after the runs (``make -
 ``make reva1-own-checks``), and ``make release-hashes`` then found revisions A and A1 equal to release
 1.2 and revision B and the grade equal to ``runs/release_1_4_hashes.txt`` (16 of 16 each).
 
-The density runs were not run again, since no layout changed. Under the new limits each would hold
-the size miss open beside TM2.c.
+The density runs of revision B and the grade ran again at the new limits after the release runs,
+one at a time, revision B's beside a run of continuous integration held to four cores. Each drc
+passed every rule of the deck but TM2.c, the chip's rule, and size and TM2.c are the only open items.
+
+::
+
+    R103  SIGNOFF OPEN arundo_revb_density (not signed off): 31 passed; open: size, drc; not applicable: levels
+    R104  SIGNOFF OPEN arundo_revb_140_density (not signed off): 31 passed; open: size, drc; not applicable: levels
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1214.16, 763.56) in arundo [open: ...]
+
+Revisions A's and A1's density runs were not run again, since their layouts equal release 1.2's and
+only the size limit changed. Under the new limits each would hold the size miss open beside TM2.c.

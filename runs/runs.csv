@@ -100,3 +100,5 @@ R99,R69 rebuilt at 0b44b36 (equal to release 1.4): revision B's release run at 3
 R100,R70 rebuilt at 0b44b36 (equal to release 1.4): the grade's release run at 31000 planned cells; SIGNOFF FAIL (32 passed) on size alone,GDS,0.306,0.000,0.098 (fast),0 congested at global route,0,1715956,r97_release_1_5.rst
 R101,R49 rebuilt at 0b44b36 (equal to release 1.2): revision A's release run at 31000 planned cells; SIGNOFF FAIL (31 passed) on size alone,GDS,0.673,0.000,0.098 (fast),,0,1589278,r97_release_1_5.rst
 R102,R51 rebuilt at 0b44b36 (equal to release 1.2): revision A1's release run at 31000 planned cells; SIGNOFF FAIL (32 passed) on size alone,GDS,0.670,0.000,0.098 (fast),,0,1589278,r97_release_1_5.rst
+R103,R69 rebuilt at 0b44b36: revision B's density run at 31000 planned cells; SIGNOFF OPEN (31 passed) with size and TM2.c open,GDS,0.980,0.000,0.093 (fast),0 congested at global route,0,1706173,r97_release_1_5.rst
+R104,R70 rebuilt at 0b44b36: the grade's density run at 31000 planned cells; SIGNOFF OPEN (31 passed) with size and TM2.c open,GDS,0.306,0.000,0.098 (fast),0 congested at global route,0,1715956,r97_release_1_5.rst
